@@ -1,0 +1,456 @@
+Lathebed-FSE specification
+==========================
+
+Lathebed-FSE merges a focal burst of N slices (1 to 32) into one all-in-focus
+image. It is one hardened level, ``fse``, whose top module is ``fse_top``, on
+sky130hd with fourteen ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The core
+clock ``clk`` runs at 110 MHz (9.09 ns) at ss_100C_1v60. The configuration ring
+runs on its own clock ``ring_clk`` at 25 MHz (40 ns), asynchronous to ``clk``.
+
+This document is the specification. Ports, registers, the ring packet and the
+outcome of every collision are in the interface specification. The model in
+``model/`` follows this document bit for bit, and the testbench checks the RTL
+against the cases that it writes.
+
+Stripes and passes
+------------------
+
+The fetch DMA cuts each 2448 x 2048 frame into six stripes of 512 pixels, at a
+pitch of 408 pixels, with a 52-column halo on each side. A stripe row is 256
+beats of two pixels and fills one SRAM row of 256 words exactly.
+
+Each stripe takes 2N + 1 passes, and each pass is started by one command from
+the ring.
+
+============  =====  =========================================  ===============================
+pass          count  reads                                      writes
+============  =====  =========================================  ===============================
+alignment k   N      slice k on ``s_frame``, the alignment map   alignment map on ``m_map``
+                     on ``s_map`` (not for k = 0)
+smoothing     1      alignment map on ``s_map``                 depth map on ``m_map``
+blending k    N      slice k on ``s_frame``, depth map on        depth map on ``m_map``, or the
+                     ``s_map``                                  composite on ``m_pix`` for
+                                                                k = N - 1
+============  =====  =========================================  ===============================
+
+A pass produces R output rows (``ROWS``, 1 to 2048) of 512 pixels. An alignment
+or blending pass reads exactly S source rows (``SRC_ROWS``) of its slice, and
+every pass that reads the map reads exactly R map rows. Every output stream
+carries exactly R rows of 256 beats.
+
+After a clk reset during a pass, the map in memory is in an unknown state,
+because an interrupted alignment or blending pass may have written part of its
+output over its input. You must restart the stripe from alignment pass 0
+unless the interrupted pass wrote to a separate map buffer and its input map is
+intact. A blending pass run twice on the same map adds its slice twice, and
+an alignment pass run twice makes its slice its own runner-up.
+
+Pixel and word formats
+----------------------
+
+A frame beat holds two 4:2:2 pixels. A map beat holds two 32-bit map words, the
+even pixel's in bits [31:0] and the odd pixel's in [63:32]. A composite beat has
+the frame beat's layout.
+
+=============  =====================================================================
+word           bits
+=============  =====================================================================
+frame beat     Y0 [7:0], Cb [15:8], Y1 [23:16], Cr [31:24]
+alignment map  guide luma [31:24], best slice [23:19], best score [18:9],
+               runner-up score [8:0]
+depth map      depth (5.5 fixed point) [31:22], luma sum [21:11], chroma sum [10:0]
+=============  =====================================================================
+
+Edge rule
+~~~~~~~~~
+
+Every window replicates the nearest pixel at the stripe's four edges. An index
+below 0 reads index 0, and an index past the last row or column reads the last
+one. In the formulas below ``clampc(c)`` limits a column to 0..511,
+``clampr(r)`` limits an aligned row to 0..R-1, and ``clamps(s)`` limits a source
+row to 0..S-1.
+
+Resampler
+---------
+
+Each slice is resampled into the reference geometry. The step in each direction
+is 1 + f/65536, where f (``X_STEP``, ``Y_STEP``) is 0 to 4095. The start
+(``X_START``, ``Y_START``) is an unsigned 1.16 fixed-point value below 2.0. The
+DMA starts each slice's window at the even column and the row at or below the
+first output pixel's source coordinate, and the start register holds the
+remainder.
+
+Coordinates are counted in units of 1/65536 pixel. Output column i (0 to 511)
+and output row r (0 to R-1) sample the source at::
+
+    x(i) = X_START + i * (65536 + X_STEP)
+    y(r) = Y_START + r * (65536 + Y_STEP)
+    px(i) = x(i) >> 16      phx(i) = (x(i) >> 11) & 31
+    py(r) = y(r) >> 16      phy(r) = (y(r) >> 11) & 31
+
+In the RTL each coordinate is a first-order accumulator: a 16-bit fraction to
+which the step fraction is added every pixel (or row), whose carry advances the
+pointer by one pixel (or row) beyond the unit step. Two lanes advance the
+horizontal accumulator by two pixels a cycle. The accumulators are exact, so
+the pointer and the phase equal the formulas above for every i and r.
+
+Bicubic luma
+~~~~~~~~~~~~
+
+Luma uses Keys' cubic convolution (a = -0.5) with 32 phases. For phase p and
+t = p/32, the tap weights of source offsets -1, 0, +1 and +2 are K(p, -1),
+K(p, 0), K(p, +1) and K(p, +2)::
+
+    K(p, -1) = round(128 * (-0.5 t^3 + t^2 - 0.5 t))
+    K(p, +1) = round(128 * (-1.5 t^3 + 2 t^2 + 0.5 t))
+    K(p, +2) = round(128 * (0.5 t^3 - 0.5 t^2))
+    K(p,  0) = 128 - K(p, -1) - K(p, +1) - K(p, +2)
+
+where round(v) is floor(v + 1/2) on the exact rational value. The table is:
+
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+phase  -1     0      +1     +2        phase  -1     0      +1     +2
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+0      0      128    0      0         16     -8     72     72     -8
+1      -2     128    2      0         17     -7     66     77     -8
+2      -4     127    5      0         18     -7     61     83     -9
+3      -5     126    8      -1        19     -6     55     88     -9
+4      -6     123    12     -1        20     -6     50     93     -9
+5      -7     120    16     -1        21     -5     44     98     -9
+6      -8     118    20     -2        22     -4     38     103    -9
+7      -9     115    24     -2        23     -4     34     107    -9
+8      -9     111    29     -3        24     -3     29     111    -9
+9      -9     107    34     -4        25     -2     24     115    -9
+10     -9     102    39     -4        26     -2     20     118    -8
+11     -9     98     44     -5        27     -1     15     121    -7
+12     -9     93     50     -6        28     -1     12     123    -6
+13     -9     88     55     -6        29     -1     9      125    -5
+14     -9     83     61     -7        30     0      5      127    -4
+15     -8     77     66     -7        31     0      2      128    -2
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+
+The filter is applied vertically first, with one rounding after each
+direction. For source luma ``Ys[s][c]`` and aligned luma ``A[r][i]``::
+
+    V(r, c)  = sum over j in -1..2 of K(phy(r), j) * Ys[clamps(py(r) + j)][clampc(c)]
+    Vr(r, c) = (V(r, c) + 64) >> 7                       (arithmetic shift)
+    H(r, i)  = sum over j in -1..2 of K(phx(i), j) * Vr(r, clampc(px(i) + j))
+    A[r][i]  = min(255, max(0, (H(r, i) + 64) >> 7))
+
+Vr lies in -18..273 and fits a 10-bit signed value.
+
+Bilinear chroma
+~~~~~~~~~~~~~~~
+
+Cb and Cr are sampled once for each pixel pair, at column n = 0..255 of the
+chroma rows (``Cbs[s][n]``, ``Crs[s][n]``). Output pair m (pixels 2m and
+2m + 1) takes its chroma at the even pixel's coordinate::
+
+    xc(m)  = x(2m) >> 1
+    pc(m)  = xc(m) >> 16        phc(m) = (xc(m) >> 11) & 31
+    C(r, m) = ( (32 - phy) * (32 - phc) * Cs[clamps(py)][clamp(pc)]
+              + (32 - phy) * phc        * Cs[clamps(py)][clamp(pc + 1)]
+              + phy        * (32 - phc) * Cs[clamps(py + 1)][clamp(pc)]
+              + phy        * phc        * Cs[clamps(py + 1)][clamp(pc + 1)]
+              + 512 ) >> 10
+
+with phy = phy(r), py = py(r), and clamp limiting a chroma column to 0..255.
+The result lies in 0..255.
+
+Source rows and the line buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output row r needs source rows py(r) - 1 to py(r) + 2. Because every step is at
+least 1, py advances by one or two rows from one output row to the next, and
+each arriving source row completes at most one output row: row r is produced
+while source row py(r) + 2 arrives. Only the top edge is clamped (row -1 reads
+row 0). A pass must supply the rows that the last output row needs::
+
+    S >= py(R - 1) + 3
+
+A command with a smaller S fails its parameter check (see the interface
+specification). Rows beyond py(R - 1) + 2 are read and dropped.
+
+The source line buffer holds three rows in src0 to src2, and the arriving row is
+the fourth row of the window. The stored rows are read one word per cycle in
+step with the arriving row, into a prefetch window of 17 words for each of the
+four rows. The arriving row is written over the oldest row a few words behind
+the prefetch pointer, so port 0 writes and port 1 reads in the same cycle at
+different addresses. The output pair trails the input by up to 17 beats; at a
+step above 1 some output pairs need two new words, and the pairs at the end of
+the row, which reuse only the saturated last column, repay them. The input
+never stalls at any step.
+
+Focus measure
+-------------
+
+For each aligned pixel the modified Laplacian at spacings 1, 2 and 3 is summed
+into the energy E, which lies in 0..3060::
+
+    ML(s) = |2A[r][c] - A[r][clampc(c - s)] - A[r][clampc(c + s)]|
+          + |2A[r][c] - A[clampr(r - s)][c] - A[clampr(r + s)][c]|
+    E[r][c] = ML(1) + ML(2) + ML(3)
+
+The energy is summed over a 5 x 5 window into the 17-bit score sum::
+
+    T[r][c] = sum over dr, dc in -2..2 of E[clampr(r + dr)][clampc(c + dc)]
+
+Aligned luma is stored two rows per word in luma0 to luma2, each row in one
+half-word written with ``wmask0``, so a read gives six stored rows and the
+arriving row makes a seventh. The energy buffer holds four rows in energy0 to
+energy3 (two 16-bit energies a word), and the arriving energy row completes the
+5 x 5 sum. The rows at the bottom of the stripe, whose windows reach past the
+last aligned row, are computed from the buffers after the last row has arrived.
+
+Score code
+~~~~~~~~~~
+
+The best score is a 10-bit monotonic code of T, with six mantissa bits::
+
+    code(T) = T                                          if T < 64
+    code(T) = ((m - 5) << 6) | ((T >> (m - 6)) & 63)     otherwise, m = floor(log2 T)
+
+Its largest value is 767. The runner-up score is a 9-bit code on the common
+scale ``code >> 1``, so a demoted best keeps its order.
+
+Map update
+----------
+
+For alignment pass k, each pixel's new score is c = code(T[r][c]) and its guide
+luma is g = A[r][c]. The incoming word (guide G, best slice B_k, best score B,
+runner-up U) is updated as follows:
+
+==============  ============================================================
+case            output word (guide, best slice, best score, runner-up)
+==============  ============================================================
+k = 0           (g, 0, c, 0); ``s_map`` is not read
+k > 0, c > B    (g, k, c, max(U, B >> 1))
+k > 0, c <= B   (G, B_k, B, max(U, c >> 1))
+==============  ============================================================
+
+Ties keep the earlier slice. The guide luma is the best slice's luma.
+
+Smoothing
+---------
+
+Each alignment word becomes a 16-bit buffer entry of luma (the guide, 8 bits),
+index (the best slice, 5 bits) and confidence (3 bits)::
+
+    conf = min(7, max(0, (B >> 1) - U) >> 3)
+
+smooth0 to smooth3 hold four rows of entries, and the arriving row completes
+the 5 x 5 window. Every tap t of the window (clamped at the edges) is weighted
+against the centre entry::
+
+    w(t)  = conf(t) * RANGE[|luma(t) - luma(centre)| >> 4]
+    W     = sum of w(t)                 (at most 2625)
+    P     = sum of w(t) * index(t)      (at most 81375)
+    depth = index(centre) << 5                        if W = 0
+    depth = floor((32 * P + (W >> 1)) / W)            otherwise
+
+RANGE is the 16-entry table of 4-bit weights written over the ring. The depth
+lies in 0..992 and is the weighted mean of the indices in 5.5 fixed point. A
+pipelined divider produces it. The output word is (depth, 0, 0). The two rows
+at the bottom of the stripe are computed from the buffers after the last row
+has arrived.
+
+Blending
+--------
+
+Blending pass k of N folds slice k's aligned luma and chroma into the sums of
+the depth word. For pixel p of a pair (p = 0, 1) with depth d(p)::
+
+    wl(p) = max(0, 32 - |d(p) - 32k|)
+    dm    = (d(0) + d(1)) >> 1
+    wc    = max(0, 32 - |dm - 32k|)
+    L'(p) = min(2047, L(p) + ((wl(p) * Y(p) + 2) >> 2))
+    C'(0) = min(2047, C(0) + ((wc * Cb + 2) >> 2))
+    C'(1) = min(2047, C(1) + ((wc * Cr + 2) >> 2))
+
+Cb and Cr of a pair share one weight, taken from the pair's mean depth, so that
+a depth edge inside a pair can never mix the chroma of two slices. For k below
+N - 1 the output word is (d(p), L'(p), C'(p)) on ``m_map``. The last pass
+(k = N - 1) writes the composite on ``m_pix`` instead::
+
+    Y0 = min(255, (L'(0) + 4) >> 3)     Cb = min(255, (C'(0) + 4) >> 3)
+    Y1 = min(255, (L'(1) + 4) >> 3)     Cr = min(255, (C'(1) + 4) >> 3)
+
+Units and pipeline
+------------------
+
+Every pass moves two pixels per clock in two pixel lanes. ``LANES`` is the
+sizing parameter of ``fse_top``. The design is built and verified with two
+lanes. One lane would take twice the cycles, with the streams accepting a beat
+every second cycle.
+
+=================  =============================================  =================
+unit               function                                       SRAMs
+=================  =============================================  =================
+``fse_ring``       ring node, register file, ring_clk domain
+``fse_ctrl``       command queue, pass sequencing, status,
+                   crossings
+``fse_stream_in``  frame and map input registers, framing checks
+``fse_resample``   accumulators, source line buffer, bicubic      src0 to src2
+                   luma, bilinear chroma
+``fse_focus``      aligned luma buffer, modified Laplacian,        luma0 to luma2,
+                   energy buffer, 5 x 5 sum                       energy0 to energy3
+``fse_mapupd``     best and runner-up update, guide luma
+``fse_smooth``     smoothing buffer, edge-aware filter, divider   smooth0 to smooth3
+``fse_blend``      depth weights, accumulation, packing
+``fse_stream_out`` map and composite output registers
+=================  =============================================  =================
+
+Wrappers stand between the units and the kit: ``fse_sram`` (one macro),
+``fse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``fse_sync`` (two flops) and
+``fse_reset_sync``. Each datapath unit has its own clock gate, enabled while a
+pass that uses it runs, and an idle macro keeps its chip selects high.
+
+Internal streams
+~~~~~~~~~~~~~~~~
+
+Units pass data on valid and ready handshakes, one beat (two pixels) a
+transfer, in raster order. Every unit registers the stall at its input behind a
+skid buffer (``fse_skid``), so back-pressure never crosses the die in one
+cycle. Each unit counts rows and beats itself from the start of the pass.
+
+=============  =====================  ===================================  ======
+stream         from, to               data                                 rows
+=============  =====================  ===================================  ======
+source         stream_in, resample    frame beat (32 bits)                 S
+map in         stream_in, mapupd,     map beat (64 bits)                   R
+               smooth or blend
+aligned        resample, focus or     luma {Y1, Y0}, chroma {Cr, Cb}       R
+               blend
+score          focus, mapupd          sums {T1, T0} (2 x 17), guide        R
+                                      {A1, A0}
+map out        mapupd, smooth or      map beat, or a composite beat in     R
+               blend, stream_out      bits [31:0]
+=============  =====================  ===================================  ======
+
+``fse_ctrl`` gives every unit a one-cycle ``pass_start`` and a parameter set
+that holds still until the next ``pass_start``. The pass ends when
+``fse_stream_out`` has sent the last beat and ``fse_stream_in`` has taken every
+input beat of the pass.
+
+Pipeline rules
+~~~~~~~~~~~~~~
+
+Every macro read is registered by a flip-flop at the macro's ``dout1`` pins,
+because the read data arrives after the falling edge and the pin drives at most
+28 fF. A bus that travels more than about 1 mm gets a register stage on the
+way. Multipliers are split over two stages. Each pipeline stage holds at most
+five adder levels (about 6.0 ns at ss), which leaves room for the flip-flop
+overheads, the setup uncertainty, the derates and the ECO's capacitance rise.
+
+Frame lead over the map
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame and the map are independent streams, and the DMA must serve both at
+once. The engine takes map row j after a bounded number of frame rows, so the
+frame leads the map. For map row j (0 to R - 1) the DMA must be able to send
+the first L(j) frame rows before it has sent all of map row j::
+
+    alignment:  L(j) = min(S, py(min(j + 5, R - 1)) + 4)
+    blending:   L(j) = min(S, py(j) + 4)
+
+Map row j of an alignment pass is needed when aligned row j + 5 completes the
+focus windows. The lead L(j) - j grows from about 9 rows at the top of a stripe
+to about 137 rows at its bottom at the largest step.
+
+Clocks, resets and modes
+------------------------
+
+=======  =======  ========  =============  ===========
+mode     clk      ring_clk  scan_en        scan_mode
+=======  =======  ========  =============  ===========
+func     9.09 ns  40 ns     0              0
+shift    40 ns    40 ns     timed input    1
+=======  =======  ========  =============  ===========
+
+In ``shift`` only ``scan_mode`` is held by case analysis, and ``scan_en``
+stays a timed input with the 18 ns budget. In ``scan_mode`` the reset
+synchronizers are bypassed and every clock gate is enabled through its test
+input. Eight scan chains run on ``clk`` and one on ``ring_clk``, each under
+2,000 flops, stitched by location after placement.
+
+The two clocks are asynchronous. Commands and status cross between them
+through request and acknowledge handshakes over ``fse_sync``, each crossing
+bounded by a 9.09 ns maximum delay. The payload registers of both handshakes
+have no reset, so a reset can never change a payload while the other domain
+samples it. The interface specification gives the protocol and the outcome of
+each reset in each cycle of a transfer.
+
+Each reset is asserted asynchronously and released through ``fse_reset_sync``
+in its own domain. The other domain sees it only through a synchronizer, as a
+synchronous clear of its side of the handshakes. Each reset must be held for at
+least 160 ns (four ring_clk periods, or 18 clk periods), which covers the
+other domain's two-flop synchronizer, its handshake clear, and the own
+domain's two-flop release.
+
+Floorplan
+---------
+
+The outline is 3:1 with the long axis north to south. The starting
+utilization is the cell area after the scan swap, taps included, over the
+placeable core (the core less the macros, their halos and the corridors).
+
+The macros stand in two columns of seven, one along the west core edge and
+one along the east, with 64.8 um channels between them. The macro pitch along
+a column is then 397.5 + 64.8 = 462.3 um, which is 67 times the 6.9 um grid,
+and the first top edge is placed 0.8 to 1.5 um above a grid line. The macros
+are placed unrotated and mirrored so that their port 0 pins face the central
+channel. A placement-blocked corridor of at least 15 um is left outside each
+column for the port 1 pins on the outer side.
+
+===  ========  ========  ==========================================
+row  west      east      logic beside it
+===  ========  ========  ==========================================
+1    src0      src1      ring node, control, frame input, resampler
+2    src2      luma0     resampler, blend, composite output
+3    luma1     luma2     modified Laplacian
+4    energy0   energy1   5 x 5 sum, map input
+5    energy2   energy3   map update, map output
+6    smooth0   smooth1   smoothing filter
+7    smooth2   smooth3   divider, south end
+===  ========  ========  ==========================================
+
+Stream pins stand on the west and east edges in front of the channel or end
+region nearest the unit that they feed, and each 64-bit map stream is spread
+over two channels. The clock and ring input pins are on the north edge and the
+ring output on the south. Signals route on met1 to met4 and power on met4 and
+met5. Horizontal met5 straps are fed at their west and east ends, where the
+chip's grid meets the block. The static drop limit is 3% per rail, with each
+SRAM counted at 5 mW.
+
+The clock enters at the north edge and runs down a trunk in the central
+channel. Macros and flops are balanced on one tree.
+
+Timing budget
+-------------
+
+At ss a full adder or a mux4 takes about 1.2 ns. A scan flop (``sdfxtp_1``)
+costs 0.72 ns of clock-to-output and 0.46 ns of setup, and a scan flop with an
+enable (``sedfxtp_1``) 0.90 and 0.92 ns. The period less the setup uncertainty
+(0.27 ns), these overheads and the 5% derate leaves about 7.2 ns with plain
+flops and 6.6 ns with enable flops, so a stage holds five adder levels
+(6.0 ns). Stalls are taken by clock gates where they can be, rather than by
+enable flops on deep paths.
+
+A macro read arrives about 5.1 ns after the rising edge (the falling edge, a
+0.48 ns read, and the 10% derate on the typical-only view), which leaves about
+3.3 ns to the capture flop. An input port leaves 5.2 ns to its first register,
+and an output 4.7 ns from its last. Every port is registered at the port.
+Figures that rest on the SRAM's typical-only view are estimates.
+
+Kit update
+----------
+
+The foundry's late kit release bans the xor3, xnor3 and mux4 families, and
+drive-1 nand4, nor4, and4 and or4 with their b and bb forms. It also raises the
+wire capacitance by 10% on met1 to met3 and 6% on met4 and met5. A script
+derives the updated kit from the installed one. The design is closed and
+frozen on the installed kit, and the update then goes in as an ECO on the
+frozen routed database, which leaves at least 95% of the frozen standard cells
+unmoved. Every synthesis and layout records its count of banned instances,
+which must be at most 2% of the cells at RTL freeze. If the count is over
+that, the mux4 family goes on the synthesis don't-use list first.
