@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each row below is a fault
+that they showed with a failing case. The plan was then changed as the fix
+column says, and the last column names the testbench run (``+test=NAME`` of
+``fse_tb``) or the layout run that covers the row. A second reading of the plan
+later gave rows S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At f = 4095 the leading source word moves 254 words in 239 output
+       pairs, so 15 pairs a row need two words from a one-read port. A row
+       takes 271 cycles and the rate falls to about 1,902 pixels per 1000
+       cycles.
+     - serious
+     - Each stored row is prefetched one word a cycle, in step with the
+       input, into a 17-word window. The output trails the input by up to 17
+       beats, and the saturated pairs at the row's end repay the double-word
+       pairs. The goal is at least 1950.
+     - ``workload`` (f = 0, 2000 and 4095, prints ``FIGURE
+       pixels_per_kcycle``)
+   * - R2
+     - With d0 = 2.0 and d1 = 9.0 in one pair, Cb would come from slice 2 and
+       Cr from slice 9, a colour in neither slice.
+     - minor
+     - Cb and Cr of a pair share one weight from the pair's mean depth.
+     - ``depth_edge``, and the model's own checks
+   * - R3
+     - A queued command and later ring writes shared one shadow set, so a
+       second command written during a pass ran with a changed set.
+     - serious
+     - A command write copies the shadow set into a transfer register that
+       stays frozen until acknowledged, and each queue entry holds its own
+       set. A command while the transfer register is busy is refused with
+       ``overrun``.
+     - ``queue`` (two commands during a pass, a third while the queue is
+       full, a fourth refused, shadow writes in each cycle of a transfer)
+   * - R4
+     - The frame's lead over the map grows from 9 to about 137 rows at the
+       largest step. A DMA that bounds it at 16 rows deadlocks near map row
+       108, which a short stripe never shows.
+     - serious
+     - The specification gives the lead L(j), and the DMA must allow it. The
+       testbench's DMA model holds the frame to exactly that bound.
+     - ``lead`` (f = 4095, 160 rows, frame held at exactly L(j))
+   * - R5
+     - A ring reset during a command transfer neither reliably lost nor
+       flagged the command, and cleared request flops while the core sampled
+       them.
+     - serious
+     - The foreign reset reaches a domain only through a synchronizer, as a
+       synchronous clear. A command is accepted when the core queues it, and
+       a ring reset never cancels an accepted command. The core keeps the
+       accepted count and sticky reset flags.
+     - ``reset_xfer`` (each reset at its minimum length in each ring cycle
+       of a transfer, alone and together, from a random start)
+   * - R6
+     - ``scan_en`` held constant in both modes leaves its paths untimed, and
+       the ``constrained`` check fails on it.
+     - serious
+     - In ``shift`` only ``scan_mode`` is held. ``scan_en`` is a timed input
+       with the 18 ns budget at 40 ns.
+     - sign-off timing in mode ``shift``; the scan shift simulation
+   * - R7
+     - At ss, ``sdfxtp_1`` costs 0.72 ns of clock-to-output and 0.46 ns of
+       setup, ``sedfxtp_1`` 0.90 and 0.92 ns. Six adder levels leave 40 ps
+       with plain flops and miss by 0.58 ns with enable flops.
+     - serious
+     - Five adder levels (6.0 ns) a stage, and stalls through clock gates
+       rather than enable flops on deep paths.
+     - placed timing at ss with scan flops, gates, OCV and uncertainty (run
+       records in ``runs/``)
+   * - R8
+     - Sized before scan and without corridors, the start is 58%, scan adds
+       9 to 13%, and the final utilization near 75% is above the 68% that
+       routed clean on this kit. Rows 3 to 5 hold 27% of the cells in 25% of
+       the area.
+     - serious
+     - Starting utilization counts cells after the scan swap, taps included,
+       over the core less macros, halos and corridors. Final near 62 to 65%.
+       The map update moves beside row 6 if rows 3 to 5 run 5 points above
+       average.
+     - floorplan check (``make check-floorplan``), placement runs in
+       ``runs/``
+   * - R9
+     - 60 um channels put macro top edges at steps of 2.1 um on the 6.9 um
+       grid, so one row fell within 0.5 um of the 2.5 and 3.6 um offsets
+       that overflowed on this kit.
+     - serious
+     - 64.8 um channels (pitch 462.3 um, 67 x 6.9 um), first top edge 0.8 to
+       1.5 um above a grid line.
+     - floorplan check (macro offsets), global route without overflow
+   * - R10
+     - A trial map of a smoothing-like kernel gave 19% banned cells, mostly
+       mux4, which would use up most of the ECO's 5% allowance of moved
+       cells.
+     - serious
+     - Banned instances at most 2% of the cells at RTL freeze, counted at
+       every synthesis. If over budget, the mux4 family goes on the
+       synthesis don't-use list first.
+     - cell count after each synthesis (``make cells``), run records
+   * - S1
+     - A step of 1.0625 centred on column 1224 needs a start of 47.75
+       columns in stripe 5 and -79.75 in stripe 0, while the plan cut
+       stripes at a fixed pitch with a start near zero.
+     - serious
+     - The DMA starts each slice's window at the even column at or below the
+       first output pixel's source coordinate, and the start register holds
+       the remainder, below 2 pixels.
+     - ``workload`` and ``stalls`` use starts across 0 to 2.0
+   * - S2
+     - A ring reset just before the core copies the transfer register could
+       change its bits in the setup window, so a command ran with a mixed
+       parameter set.
+     - serious
+     - Neither payload register has a reset, and the ring side reloads the
+       transfer register only once the core has lowered its acknowledge.
+     - ``reset_xfer`` checks every pass that runs against the set written
+       with its command
+   * - S3
+     - The DMA and the engine could disagree on the number of source rows in
+       a pass, so the next slice started two rows late.
+     - serious
+     - ``SRC_ROWS`` gives the exact count. The engine takes exactly that
+       many rows, and a pass whose S is below py(R - 1) + 3 is dropped with
+       the parameter flag.
+     - every case sets S; ``queue`` runs a pass with S too small
+   * - S4
+     - Reissuing a blending pass that a core reset cut short adds its slice
+       twice to rows already written back.
+     - serious
+     - After a core reset during a pass the host restarts the stripe from
+       alignment pass 0, unless the pass wrote to a separate map buffer and
+       its input is intact.
+     - the specification, section Stripes and passes; ``reset_core``
+
+Minor points taken into the plan: the runner-up code is the best code without
+its lowest bit, so a demoted best keeps its order; each stripe has a
+52-column halo on both sides, which the DMA replicates outside the frame; a
+skid buffer registers the stall at each unit boundary; the ring passes each
+byte through two register stages, at the north and south edges; each 64-bit
+map stream's pins are spread over two channels; and the macro read leaves
+3.3 ns rather than 3.5 ns.
