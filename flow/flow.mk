@@ -1,0 +1,70 @@
+# Layout flow
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/fse_top.v
+LAYOUT_SDC ?= constraints/fse_func.sdc
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+
+layout_stamps := $(LAYOUT_DIR)/stamps
+layout_logs := $(LAYOUT_DIR)/logs
+include tools/layout.mk
+
+.PHONY: floorplan place cts route check-floorplan check-floorplan-bad layout-clean FORCE
+FORCE:
+
+# Content stamps, rewritten only when a file's sum changes
+stamp = $(layout_stamps)/$(subst /,+,$(abspath $(1))).md5
+define stamp_rule
+$(call stamp,$(1)): $(1) FORCE
+	@mkdir -p $(layout_stamps)
+	@md5sum < $(1) | cmp -s - $$@ || md5sum < $(1) > $$@
+endef
+
+flow_common := flow/config.tcl flow/setup.tcl
+views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+stage_db = $(LAYOUT_DIR)/$(1).odb
+
+floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(views)
+pins_inputs := $(flow_common) flow/pins.tcl $(wildcard flow/pins/*.pins) $(LAYOUT_SDC) $(call stage_db,1_floorplan)
+pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC) $(call stage_db,2_pins)
+place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC) $(call stage_db,3_pdn)
+cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC) $(call stage_db,4_place)
+route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC) $(call stage_db,5_cts)
+
+all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) flow/views.py)
+$(foreach file,$(all_layout_inputs),$(eval $(call stamp_rule,$(file))))
+
+# Make the run-time SRAM views
+$(views) &: $(call stamp,flow/views.py)
+	python3 flow/views.py $(LAYOUT_DIR)/views
+
+# Run one stage of the flow
+define stage_rule
+$(call stage_db,$(1)): $(foreach file,$($(2)_inputs),$(call stamp,$(file)))
+	@mkdir -p $(layout_logs)
+	$$(call layout_run,$(layout_logs)/$(1).log,flow/$(2).tcl)
+endef
+$(eval $(call stage_rule,1_floorplan,floorplan))
+$(eval $(call stage_rule,2_pins,pins))
+$(eval $(call stage_rule,3_pdn,pdn))
+$(eval $(call stage_rule,4_place,place))
+$(eval $(call stage_rule,5_cts,cts))
+$(eval $(call stage_rule,6_route,route))
+
+floorplan: $(call stage_db,3_pdn)
+place: $(call stage_db,4_place)
+cts: $(call stage_db,5_cts)
+route: $(call stage_db,6_route)
+
+# Hold the layout to the floorplan and scan targets
+check-floorplan: $(call stage_db,4_place)
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(LAYOUT_DIR)/4_place.def
+
+# Show that the check fails on a broken floorplan
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def --pins tests/cases/floorplan_bad; \
+	then echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
+	else echo "check-floorplan-bad: the check failed as it must"; fi
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

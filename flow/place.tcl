@@ -1,0 +1,73 @@
+# Placement stage
+
+set stage_input 3_pdn
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Keep placement light at the mouths of the macro channels when asked.
+# Global routing overflowed there on this kit once the channels filled with logic.
+if {$channel_soft_blockage} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set depth [expr {round($channel_blockage_depth * $dbu)}]
+  set blockages 0
+  foreach upper $boxes {
+    foreach lower $boxes {
+      if {[$upper xMin] != [$lower xMin] || [$lower yMax] >= [$upper yMin]} {
+        continue
+      }
+      if {[$upper yMin] - [$lower yMax] > round(2 * ($macro_halo + $macro_channel_min) * $dbu)} {
+        continue
+      }
+      if {[$upper xMax] < $middle} {
+        set x_low [expr {[$upper xMax] - $depth}]
+      } else {
+        set x_low [$upper xMin]
+      }
+      set blockage [odb::dbBlockage_create $block $x_low [$lower yMax] [expr {$x_low + $depth}] [$upper yMin]]
+      $blockage setSoft
+      incr blockages
+    }
+  }
+  puts "place: $blockages soft blockages at channel mouths"
+}
+
+# Place globally, timing driven, without scan wiring
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the scan chains and buffer scan_en
+scan_stitch
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $layout_dir/4_place.odb
+write_def $layout_dir/4_place.def
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -corner slow -digits 3 > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast -digits 3 > $report_dir/place_hold.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+# Check that global routing ends without overflow
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
