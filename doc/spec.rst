@@ -137,7 +137,7 @@ direction. For source luma ``Ys[s][c]`` and aligned luma ``A[r][i]``::
     H(r, i)  = sum over j in -1..2 of K(phx(i), j) * Vr(r, clampc(px(i) + j))
     A[r][i]  = min(255, max(0, (H(r, i) + 64) >> 7))
 
-Vr lies in -18..273 and fits a 10-bit signed value.
+Vr lies in -32..287 and fits a 10-bit signed value.
 
 Bilinear chroma
 ~~~~~~~~~~~~~~~
@@ -191,7 +191,8 @@ into the energy E, which lies in 0..3060::
           + |2A[r][c] - A[clampr(r - s)][c] - A[clampr(r + s)][c]|
     E[r][c] = ML(1) + ML(2) + ML(3)
 
-The energy is summed over a 5 x 5 window into the 17-bit score sum::
+The energy is summed over a 5 x 5 window into the 17-bit score sum (its
+largest reachable value is 53,550)::
 
     T[r][c] = sum over dr, dc in -2..2 of E[clampr(r + dr)][clampc(c + dc)]
 
@@ -210,14 +211,14 @@ The best score is a 10-bit monotonic code of T, with six mantissa bits::
     code(T) = T                                          if T < 64
     code(T) = ((m - 5) << 6) | ((T >> (m - 6)) & 63)     otherwise, m = floor(log2 T)
 
-Its largest value is 767. The runner-up score is a 9-bit code on the common
+Its largest reachable value is 680. The runner-up score is a 9-bit code on the common
 scale ``code >> 1``, so a demoted best keeps its order.
 
 Map update
 ----------
 
-For alignment pass k, each pixel's new score is c = code(T[r][c]) and its guide
-luma is g = A[r][c]. The incoming word (guide G, best slice B_k, best score B,
+For alignment pass k, the new score of the pixel in row r and column i is
+c = code(T[r][i]), and its guide luma is g = A[r][i]. The incoming word (guide G, best slice B_k, best score B,
 runner-up U) is updated as follows:
 
 ==============  ============================================================
@@ -268,7 +269,9 @@ the depth word. For pixel p of a pair (p = 0, 1) with depth d(p)::
     C'(1) = min(2047, C(1) + ((wc * Cr + 2) >> 2))
 
 Cb and Cr of a pair share one weight, taken from the pair's mean depth, so that
-a depth edge inside a pair can never mix the chroma of two slices. For k below
+a depth edge inside a pair can never take Cb from one slice and Cr from
+another. Both chroma samples of such a pair are mixed from the same slices in
+the same proportions. For k below
 N - 1 the output word is (d(p), L'(p), C'(p)) on ``m_map``. The last pass
 (k = N - 1) writes the composite on ``m_pix`` instead::
 
@@ -354,8 +357,8 @@ the first L(j) frame rows before it has sent all of map row j::
     blending:   L(j) = min(S, py(j) + 4)
 
 Map row j of an alignment pass is needed when aligned row j + 5 completes the
-focus windows. The lead L(j) - j grows from about 9 rows at the top of a stripe
-to about 137 rows at its bottom at the largest step.
+focus windows. The lead L(j) - j grows from 9 rows at the top of a stripe to
+136 to 138 rows at its bottom at the largest step, depending on Y_START.
 
 Clocks, resets and modes
 ------------------------
