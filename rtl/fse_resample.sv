@@ -25,8 +25,9 @@ module fse_resample #(
   output logic [15:0] aln_chroma
 );
 
-  // Column queue of vertically filtered beats, sized for the lag at the largest step
-  localparam int COLUMN_DEPTH = 26;
+  // Column queue of vertically filtered beats. The largest step needs 26 entries, and two more
+  // are kept so that one added pipeline stage cannot stall the source.
+  localparam int COLUMN_DEPTH = 28;
   localparam int OUTPUT_DEPTH = 8;
 
   logic        start;
@@ -178,7 +179,11 @@ module fse_resample #(
   assign column_room = (column_used < 6'(COLUMN_DEPTH));
   assign beat_ready = !row_filtered || column_room;
   assign beat_taken = beat_valid && beat_ready;
-  assign row_step_sum = {1'b0, row_fraction} + {5'b00000, pass_y_step};
+
+  // Add the row step ahead of time, since the row accumulator moves at most once every 256 beats
+  always_ff @(posedge clk) begin
+    row_step_sum <= {1'b0, row_fraction} + {5'b00000, pass_y_step};
+  end
 
   // Count source beats and advance the row accumulator at each completed output row
   always_ff @(posedge clk or negedge rst_n) begin

@@ -36,6 +36,7 @@ module fse_resample_window (
   logic         odd_column;
   logic         double_shift;
   logic [8:0]   fetched;
+  logic [8:0]   next_fetched;
 
   logic [16:0]  half_step_sum;
   logic [16:0]  full_step_sum;
@@ -70,14 +71,13 @@ module fse_resample_window (
     end
   end
 
-  // Step the pair coordinate by one and two pixels from the same register
+  // Step the pair coordinate by one and two pixels from the same register. Both steps stay below
+  // 2^16, so each add carries at most once, as in the first-order accumulator of Digital
+  // Delta-Sigma Modulators (section 1st order DDSM, digital accumulator).
   assign half_step_sum = {1'b0, fraction} + {5'b00000, x_step};
   assign full_step_sum = {1'b0, fraction} + {4'b0000, x_step, 1'b0};
 
   // Count the columns that the next pair brings in, up to the row end
-  assign none_left = fetched[8];
-  assign one_left = (fetched == 9'd255);
-
   always_comb begin
     if (first_pair) begin
       needed = 2'd3;
@@ -142,7 +142,10 @@ module fse_resample_window (
     end
   end
 
-  // Advance the pair accumulator and the row count
+  assign next_fetched = first_pair ? 9'd3 : fetched + {7'd0, needed};
+
+  // Advance the pair accumulator and the row count. The row-end flags are kept in flops because
+  // the issue decision that reads them fans out to every entry of the column queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
@@ -153,6 +156,8 @@ module fse_resample_window (
       odd_column <= 1'b0;
       double_shift <= 1'b0;
       fetched <= '0;
+      none_left <= 1'b0;
+      one_left <= 1'b0;
     end else if (start) begin
       issuing <= 1'b1;
       issued_rows <= '0;
@@ -162,13 +167,13 @@ module fse_resample_window (
       odd_column <= x_start[16];
       double_shift <= 1'b0;
       fetched <= '0;
+      none_left <= 1'b0;
+      one_left <= 1'b0;
     end else if (issue) begin
       pair <= pair + 8'd1;
-      if (first_pair) begin
-        fetched <= 9'd3;
-      end else begin
-        fetched <= fetched + {7'd0, needed};
-      end
+      fetched <= next_fetched;
+      none_left <= (next_fetched == 9'd256);
+      one_left <= (next_fetched == 9'd255);
 
       if (pair == 8'd255) begin
         issued_rows <= issued_rows + 11'd1;
