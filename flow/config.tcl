@@ -13,7 +13,8 @@ set layout_dir [setting LAYOUT_DIR $root_dir/build/layout]
 set views_dir $layout_dir/views
 set report_dir $layout_dir/reports
 set netlist [setting LAYOUT_NETLIST $root_dir/build/synth/fse_top.v]
-set sdc_files [setting LAYOUT_SDC $root_dir/constraints/fse_func.sdc]
+set mode_sdc(func) [setting LAYOUT_SDC_FUNC $root_dir/constraints/fse_func.sdc]
+set mode_sdc(shift) [setting LAYOUT_SDC_SHIFT $root_dir/constraints/fse_shift.sdc]
 set top fse_top
 set threads 4
 
@@ -36,6 +37,16 @@ set dont_use {
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__*_0
   sky130_fd_sc_hd__dlygate4sd1_1
+}
+
+# Modes timed at each stage, the first with both corners
+array set stage_modes {
+  floorplan func
+  pins func
+  pdn func
+  place func
+  cts {func shift}
+  route {func shift}
 }
 
 # Derates
@@ -116,7 +127,7 @@ set scan_map {
 set scan_clock_chains 8
 set scan_ring_chains 1
 set scan_chain_limit 2000
-set scan_end_exclude {*sync*}
+set scan_end_exclude {*sync* *first_stage*}
 set scan_enable_fanout 24
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
 

@@ -1,5 +1,6 @@
 # Floorplan stage
 
+set stage_name floorplan
 set stage_input ""
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/scan.tcl

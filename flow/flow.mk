@@ -2,8 +2,9 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/fse_top.v
-LAYOUT_SDC ?= constraints/fse_func.sdc
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+LAYOUT_SDC_FUNC ?= constraints/fse_func.sdc
+LAYOUT_SDC_SHIFT ?= constraints/fse_shift.sdc
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_FUNC LAYOUT_SDC_SHIFT
 
 layout_stamps := $(LAYOUT_DIR)/stamps
 layout_logs := $(LAYOUT_DIR)/logs
@@ -24,12 +25,12 @@ flow_common := flow/config.tcl flow/setup.tcl
 views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 stage_db = $(LAYOUT_DIR)/$(1).odb
 
-floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(views)
-pins_inputs := $(flow_common) flow/pins.tcl $(wildcard flow/pins/*.pins) $(LAYOUT_SDC) $(call stage_db,1_floorplan)
-pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC) $(call stage_db,2_pins)
-place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC) $(call stage_db,3_pdn)
-cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC) $(call stage_db,4_place)
-route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC) $(call stage_db,5_cts)
+floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_FUNC) $(views)
+pins_inputs := $(flow_common) flow/pins.tcl $(wildcard flow/pins/*.pins) $(LAYOUT_SDC_FUNC) $(call stage_db,1_floorplan)
+pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,2_pins)
+place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,3_pdn)
+cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,4_place)
+route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,5_cts)
 
 all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) flow/views.py)
 $(foreach file,$(all_layout_inputs),$(eval $(call stamp_rule,$(file))))

@@ -1,5 +1,6 @@
 # Power grid
 
+set stage_name pdn
 set stage_input 2_pins
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set block [ord::get_db_block]

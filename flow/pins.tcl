@@ -1,5 +1,6 @@
 # Pin placement
 
+set stage_name pins
 set stage_input 1_floorplan
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set block [ord::get_db_block]

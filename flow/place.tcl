@@ -1,5 +1,6 @@
 # Placement stage
 
+set stage_name place
 set stage_input 3_pdn
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/scan.tcl

@@ -24,10 +24,16 @@ if {$stage_input eq ""} {
   read_db $layout_dir/$stage_input.odb
 }
 
-# Read the constraints
-foreach sdc $sdc_files {
-  read_sdc $sdc
+# Read the constraints of each mode, giving later modes scenes of their own
+set modes $stage_modes($stage_name)
+foreach mode $modes {
+  read_sdc -mode $mode $mode_sdc($mode)
 }
+foreach mode [lrange $modes 1 end] {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
+}
+set_mode [lindex $modes 0]
 
 # Apply on-chip variation, wider on the typical-only SRAM view
 set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay

@@ -1,0 +1,53 @@
+# Routing stage
+
+set stage_name route
+set stage_input 5_cts
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
+# Route globally with capacity held back on the crowded lower layers
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+global_route -congestion_report_file $report_dir/route_congestion.rpt
+
+# Protect long nets with diodes and repair what the routes cost
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Fill the rows and join the new cells to the grid
+filler_placement [concat $decap_masters $fill_masters]
+global_connect
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
+check_antennas -report_file $report_dir/route_antenna.rpt
+
+write_db $layout_dir/6_route.odb
+write_def $layout_dir/6_route.def
+
+# Extract each corner with its own rules and time the routed layout
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file $rc_rules($corner)
+  write_spef $layout_dir/6_route_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/6_route_$corner.spef
+}
+report_checks -path_delay max -group_path_count 20 -digits 3 > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/route_hold.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
