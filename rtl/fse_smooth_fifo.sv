@@ -58,8 +58,13 @@ module fse_smooth_fifo #(
       storage[write_pointer] <= write_data;
     end
 
+    // Match each entry's address, so that no read falls past the last entry
     if (load) begin
-      out_data <= storage[read_pointer];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (read_pointer == POINTER_WIDTH'(i)) begin
+          out_data <= storage[i];
+        end
+      end
     end
   end
 
