@@ -1,0 +1,38 @@
+#!/bin/bash
+# Continuous integration steps
+
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== step $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step model make model-check
+step bench make bench
+step synth make synth
+step cells make cells
+step cells-bad bash -c '! python3 scripts/count_cells.py --freeze tests/cases/banned_cells.v'
+step eqcheck make eqcheck
+step place make place
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+step early make early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
