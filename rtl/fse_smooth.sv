@@ -23,7 +23,7 @@ module fse_smooth #(
   localparam int QUEUE_DEPTH = 24;
   localparam logic [5:0] CAPACITY = 6'(QUEUE_DEPTH + 1);
 
-  // Slot source code for the arriving row; codes 0 to 3 name a buffer
+  // Slot source code of the arriving row, since codes 0 to 3 name a buffer
   localparam logic [2:0] ARRIVING = 3'd4;
 
   typedef enum logic [1:0] {
@@ -146,7 +146,7 @@ module fse_smooth #(
       end else if (phase_end) begin
         previous_emits <= phase_emits;
 
-        // Move the window down a row; the row just written now sits in its buffer
+        // Move the window down a row, reading the row just written from its buffer
         for (int s = 0; s < 4; s++) begin
           slot_map[s] <= (slot_map[s+1] == ARRIVING) ? {1'b0, write_buffer} : slot_map[s+1];
         end
@@ -185,7 +185,7 @@ module fse_smooth #(
     end
   end
 
-  // Issue stage: buffer read and entry conversion
+  // Issue buffer reads and convert entries
   logic        read_en;
   logic [7:0]  read_addr;
   logic        fetch_valid;
@@ -238,7 +238,7 @@ module fse_smooth #(
     fetch_entries[31:16] <= make_entry(skid_data[63:56], skid_data[55:51], skid_data[50:42], skid_data[40:32]);
   end
 
-  // Write stage: the arriving pair goes over the oldest row after that row was read
+  // Write the arriving pair over the oldest row, which was read two cycles before
   logic [3:0]  write_en;
   logic        write_valid;
   logic        write_emits;
@@ -312,7 +312,7 @@ module fse_smooth #(
     .read_data  (read_data[3])
   );
 
-  // Gather stage: read data meets the delayed slot
+  // Gather read data with the delayed slot
   logic        gather_valid;
   logic        gather_emits;
   logic [7:0]  gather_beat;
