@@ -33,6 +33,18 @@ module fse_focus_fifo #(
     return pointer + POINTER'(1);
   endfunction
 
+  // Read through a match on every place, so that no pointer value reads past the store
+  function automatic logic [WIDTH-1:0] pick(input logic [WIDTH-1:0] places [ENTRIES], input logic [POINTER-1:0] pointer);
+    logic [WIDTH-1:0] value;
+    value = places[0];
+    for (int place = 1; place < ENTRIES; place++) begin
+      if (pointer == POINTER'(place)) begin
+        value = places[place];
+      end
+    end
+    return value;
+  endfunction
+
   logic [WIDTH-1:0]   store [ENTRIES];
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
@@ -85,7 +97,7 @@ module fse_focus_fifo #(
       if (store_empty) begin
         out_data <= push_data;
       end else begin
-        out_data <= store[read_pointer];
+        out_data <= pick(store, read_pointer);
       end
     end
   end

@@ -23,8 +23,6 @@ module fse_mapupd #(
   logic active;
   logic read_map;
 
-  assign read_map = pass_slice != 5'd0;
-
   // Input skids
   logic        score_skid_ready;
   logic        score_skid_valid;
@@ -144,12 +142,14 @@ module fse_mapupd #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      read_map <= 1'b0;
       stage_valid <= 1'b0;
       mapupd_valid <= 1'b0;
       beat <= '0;
       row <= '0;
     end else if (pass_start) begin
       active <= 1'b1;
+      read_map <= pass_slice != 5'd0;
       stage_valid <= 1'b0;
       mapupd_valid <= 1'b0;
       beat <= '0;
