@@ -11,11 +11,13 @@ rtl/fse_resample_kernel.sv
 rtl/fse_resample_cubic.sv
 rtl/fse_resample_linear.sv
 rtl/fse_resample_fifo.sv
+rtl/fse_resample_window.sv
 rtl/fse_resample.sv
 rtl/fse_focus_fifo.sv
 rtl/fse_focus_energy.sv
 rtl/fse_focus_sum.sv
 rtl/fse_focus.sv
+rtl/fse_mapupd_code.sv
 rtl/fse_mapupd.sv
 rtl/fse_smooth_range.sv
 rtl/fse_smooth_divider.sv

@@ -11,7 +11,6 @@ module fse_sram (
   output logic [31:0] read_data
 );
 
-  logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
   // Port 0 writes, port 1 reads; an idle port keeps its chip select high
@@ -22,7 +21,7 @@ module fse_sram (
     .wmask0 (write_mask),
     .addr0  (write_addr),
     .din0   (write_data),
-    .dout0  (macro_dout0),
+    .dout0  (),
     .clk1   (clk),
     .csb1   (!read_en),
     .addr1  (read_addr),
