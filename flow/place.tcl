@@ -51,7 +51,7 @@ scan_stitch
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 
 set stage_name route
 set stage_input 5_cts
+set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 foreach mode $modes {
   set_mode $mode
@@ -44,9 +45,17 @@ foreach corner {slow fast} {
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/6_route_$corner.spef
+  foreach mode [lrange $modes 1 end] {
+    read_spef -corner ${mode}_$corner $layout_dir/6_route_$corner.spef
+  }
 }
 report_checks -path_delay max -group_path_count 20 -digits 3 > $report_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/route_hold.rpt
+file delete $report_dir/route_scenes.rpt
+foreach scene [concat slow fast {*}[lmap mode [lrange $modes 1 end] {list ${mode}_slow ${mode}_fast}]] {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 >> $report_dir/route_scenes.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 3 >> $report_dir/route_scenes.rpt
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

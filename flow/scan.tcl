@@ -243,7 +243,7 @@ proc scan_enable_tree {loads level} {
 
 # Stitch the chains by location after the first global placement
 proc scan_stitch {} {
-  global scan_clock_chains scan_ring_chains scan_chain_limit report_dir
+  global scan_clock_chains scan_ring_chains scan_chain_limit scan_enable_buffer report_dir
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -279,7 +279,7 @@ proc scan_stitch {} {
   lappend chains [list ring_clk [scan_order $flops(ring_clk)]]
 
   # Wire each chain from its scan_in to its scan_out
-  set tie [odb::dbNet_create $block scan_enable_root]
+  set root_net [odb::dbNet_create $block scan_enable_root]
   set report [open $report_dir/scan_chains.rpt w]
   set sce_loads {}
   set bit 0
@@ -356,18 +356,28 @@ proc scan_stitch {} {
   }
   close $report
 
-  # Drive every scan enable from the port through a tree
-  set top_loads [scan_enable_tree $sce_loads 0]
+  # Drive every scan enable from the port through a tree.
+  # The root buffer is placed by hand, because buffer_ports leaves out an input under case analysis.
+  set top_loads [lindex [scan_enable_tree $sce_loads 0] 0]
   set port [$block findBTerm scan_en]
   set en_net [$port getNet]
   if {$en_net eq "NULL"} {
-    set en_net $tie
+    set en_net [odb::dbNet_create $block scan_en]
     $port connect $en_net
-  } else {
-    odb::dbNet_destroy $tie
   }
-  foreach load [lindex $top_loads 0] {
-    scan_connect [lindex $load 0] $en_net
+  set root [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] scan_enable_root]
+  set sum_x 0
+  set sum_y 0
+  foreach load $top_loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
   }
-  puts "scan: scan_en drives [llength [lindex $top_loads 0]] tree buffers"
+  $root setLocation [expr {$sum_x / [llength $top_loads]}] [expr {$sum_y / [llength $top_loads]}]
+  $root setPlacementStatus PLACED
+  scan_connect [$root findITerm A] $en_net
+  scan_connect [$root findITerm X] $root_net
+  foreach load $top_loads {
+    scan_connect [lindex $load 0] $root_net
+  }
+  puts "scan: scan_en drives [llength $top_loads] tree buffers through one root buffer"
 }
