@@ -72,3 +72,12 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+
+# Count the routing cells left over capacity
+set congested 0
+if {[file exists $report_dir/place_congestion.rpt]} {
+  set file [open $report_dir/place_congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "place: global route leaves $congested routing cells over capacity"
