@@ -43,7 +43,11 @@ if {$channel_soft_blockage} {
 
 # Place globally, timing driven, without scan wiring
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Stitch the scan chains and buffer scan_en
 scan_stitch
