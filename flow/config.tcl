@@ -40,14 +40,15 @@ set dont_use {
 }
 
 # Modes timed at each stage, the first with both corners
-array set stage_modes {
-  floorplan func
-  pins func
-  pdn func
-  place func
-  cts {func shift}
-  route {func shift}
-}
+set closure_modes [setting LAYOUT_CLOSURE_MODES {func shift}]
+array set stage_modes [list \
+  floorplan func \
+  pins func \
+  pdn func \
+  place func \
+  cts $closure_modes \
+  route $closure_modes \
+]
 
 # Derates
 set ocv_derate 0.05
@@ -145,7 +146,8 @@ set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_max_skew 0.25
+set cts_max_skew [setting LAYOUT_CTS_MAX_SKEW 0.25]
+set cts_cluster_size [setting LAYOUT_CTS_CLUSTER_SIZE 24]
 set hold_margin 0.15
 set setup_margin 0.0
 

@@ -7,7 +7,8 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # Build one tree for each clock from its north pin, macros and flops balanced together
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size
 
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1
