@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 
 include tools/make.mk
 include flow/flow.mk
+include tools/poppy.mk
 
 SIGNOFF_OUT := build/signoff-runs
 

@@ -268,4 +268,6 @@ Scan
 both reset synchronizers, so both resets act directly. With ``scan_en`` high,
 every flop shifts on its own clock from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 7 hold the clk flops and chain 8 the ring_clk flops. The chains
-are stitched in the layout, and in the RTL ``scan_out`` is tied low.
+are stitched in the layout, where each chain's last flop reaches ``scan_out``
+through an AND gate with ``scan_mode``. ``scan_out`` is therefore low
+whenever ``scan_mode`` is low, from reset on, and in the RTL it is tied low.

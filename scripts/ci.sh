@@ -24,12 +24,18 @@ step() {
 
 step model make model-check
 step bench make bench
+step reset-x make reset-x
+step reset-x-bad make reset-x-bad
 step synth make synth
+step reset-x-synth make reset-x-synth
 step cells make cells
 step cells-bad bash -c '! python3 scripts/count_cells.py --freeze tests/cases/banned_cells.v'
 step eqcheck make eqcheck
 step place make place
 step floorplan make check-floorplan
+step scan-sim make scan-sim
+step scan-sim-bad make scan-sim-bad
+step reset-x-placed make reset-x-placed
 step floorplan-bad make check-floorplan-bad
 step early make early
 
