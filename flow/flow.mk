@@ -21,7 +21,15 @@ $(call stamp,$(1)): $(1) FORCE
 	@md5sum < $(1) | cmp -s - $$@ || md5sum < $(1) > $$@
 endef
 
-flow_common := flow/config.tcl flow/setup.tcl
+# Record the settings given by environment, so that a change reruns the stages
+layout_environment := $(LAYOUT_DIR)/environment
+$(layout_environment): FORCE
+	@mkdir -p $(LAYOUT_DIR)
+	@env | grep '^LAYOUT_' | sort > $@.new
+	@cmp -s $@.new $@ || cp $@.new $@
+	@rm -f $@.new
+
+flow_common := flow/config.tcl flow/setup.tcl $(layout_environment)
 views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 stage_db = $(LAYOUT_DIR)/$(1).odb
 

@@ -27,13 +27,17 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
+
+# Repair timing on extracted wires, routing again after each round
+repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
+  -setup_margin $setup_margin -hold_margin $hold_margin
+check_antennas -report_file $report_dir/route_antenna.rpt
+
 # Fill the rows and join the new cells to the grid
 filler_placement [concat $decap_masters $fill_masters]
 global_connect
-
-# Route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
-check_antennas -report_file $report_dir/route_antenna.rpt
 
 write_db $layout_dir/6_route.odb
 write_def $layout_dir/6_route.def
