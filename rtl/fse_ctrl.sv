@@ -69,7 +69,7 @@ module fse_ctrl (
     .data_out (ring_in_reset)
   );
 
-  // Command fields
+  // Split the command
   logic         command_clear;
   logic         command_start;
   logic [156:0] command_set;
@@ -98,7 +98,7 @@ module fse_ctrl (
     end
   end
 
-  // Queue entry
+  // Hold the queued set
   logic [156:0] queue_set;
 
   always_ff @(posedge clk) begin
@@ -129,7 +129,7 @@ module fse_ctrl (
   assign queue_y_step = queue_set[75:64];
   assign queue_range = queue_set[63:0];
 
-  // Sequencer
+  // Sequence the pass
   typedef enum logic [2:0] {
     StateIdle,
     StateCheck,
@@ -140,7 +140,7 @@ module fse_ctrl (
 
   state_t state;
 
-  // Multiplier for the last source row, (R - 1) * Y_STEP + Y_START
+  // Multiply (R - 1) by Y_STEP and add Y_START
   logic [23:0] product;
   logic [22:0] multiplicand;
   logic [10:0] multiplier;
@@ -159,7 +159,7 @@ module fse_ctrl (
     end
   end
 
-  // Parameter check
+  // Check the set
   logic        check_done;
   logic [11:0] last_source_row;
   logic [11:0] rows_needed;
@@ -181,7 +181,7 @@ module fse_ctrl (
   assign pass_accepted = check_done && set_valid;
   assign pass_dropped = check_done && !set_valid;
 
-  // Pass end
+  // Detect the pass end
   logic pass_end;
   logic prepare_count;
   logic [2:0] drain_count;
@@ -236,7 +236,7 @@ module fse_ctrl (
     end
   end
 
-  // Queue state
+  // Fill and empty the queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= 1'b0;
@@ -247,7 +247,7 @@ module fse_ctrl (
     end
   end
 
-  // Active parameter set
+  // Load the active set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_kind <= '0;
@@ -274,7 +274,7 @@ module fse_ctrl (
     end
   end
 
-  // Clock gate enables
+  // Enable the unit clocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_resample <= 1'b0;
@@ -297,7 +297,7 @@ module fse_ctrl (
     end
   end
 
-  // Counters
+  // Count commands and passes
   logic [7:0] accepted;
   logic [7:0] completed;
 
@@ -316,7 +316,7 @@ module fse_ctrl (
     end
   end
 
-  // Sticky flags
+  // Set and clear the sticky flags
   // The core reset sets its own flag, so that flop resets to one.
   logic       core_reset_seen;
   logic       ring_reset_seen;
@@ -358,7 +358,7 @@ module fse_ctrl (
     end
   end
 
-  // Status handshake
+  // Send the status
   // The payload loads only once the reset has ended, because the ring side may still sample it for two of its cycles after the reset asserts.
   logic busy;
   logic status_running;

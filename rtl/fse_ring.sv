@@ -53,7 +53,7 @@ module fse_ring (
     .data_out (core_in_reset)
   );
 
-  // Input stage
+  // Register the input byte
   // These flops have no reset, so that a byte on the pins at the edge that releases the reset is kept.
   logic [7:0] in_data;
   logic       in_frame;
@@ -63,7 +63,7 @@ module fse_ring (
     in_frame <= ring_in_frame;
   end
 
-  // Packet position
+  // Track the packet position
   logic [1:0] position;
   logic       header_write;
   logic       header_match;
@@ -93,7 +93,7 @@ module fse_ring (
     end
   end
 
-  // Access on the data byte
+  // Decode the access on the data byte
   logic access;
   logic write_strobe;
   logic read_strobe;
@@ -104,7 +104,7 @@ module fse_ring (
   assign read_strobe = access && !header_write;
   assign address_mapped = (register_address <= 8'h10) || ((register_address >= 8'h18) && (register_address <= AddressId));
 
-  // Shadow parameter set
+  // Write the shadow set
   logic [1:0]  shadow_kind;
   logic [4:0]  shadow_slice;
   logic [4:0]  shadow_slices_m1;
@@ -160,7 +160,7 @@ module fse_ring (
     end
   end
 
-  // Command write
+  // Take or refuse a command
   logic command_write;
   logic transfer_busy;
   logic command_taken;
@@ -189,7 +189,7 @@ module fse_ring (
     end
   end
 
-  // Command request
+  // Raise and drop the request
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       cmd_req <= 1'b0;
@@ -202,7 +202,7 @@ module fse_ring (
     end
   end
 
-  // Sticky ring flags
+  // Set and clear the sticky flags
   logic overrun;
   logic bad_address;
 
@@ -225,7 +225,7 @@ module fse_ring (
     end
   end
 
-  // Status capture
+  // Capture the core status
   logic [22:0] core_status;
 
   always_ff @(posedge ring_clk) begin
@@ -242,7 +242,7 @@ module fse_ring (
     end
   end
 
-  // Status fields
+  // Unpack the status fields
   logic       core_busy;
   logic       core_queue_full;
   logic       core_reset_seen;
@@ -269,7 +269,7 @@ module fse_ring (
                         core_queue_full,
                         core_busy};
 
-  // Read data
+  // Select the read data
   logic [7:0] read_value;
 
   always_comb begin
@@ -308,7 +308,7 @@ module fse_ring (
     endcase
   end
 
-  // Output stage
+  // Replace the data byte of a read
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_out_data <= 8'h00;

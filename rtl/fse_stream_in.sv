@@ -42,7 +42,7 @@ module fse_stream_in #(
   localparam logic [1:0] KindSmoothing = 2'd1;
   localparam logic [1:0] KindBlending = 2'd2;
 
-  // Rows that each stream carries in this pass
+  // Size each stream for the pass
   logic        reads_frame;
   logic        reads_map;
   logic [11:0] frame_rows;
@@ -97,7 +97,7 @@ module fse_stream_in #(
     .tlast_error (map_tlast_error)
   );
 
-  // Pass input complete
+  // Flag the input complete
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_done <= 1'b1;

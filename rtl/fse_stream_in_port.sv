@@ -22,7 +22,7 @@ module fse_stream_in_port #(
   output logic             tlast_error
 );
 
-  // Pin registers
+  // Register the pins
   logic             beat_valid;
   logic [WIDTH-1:0] beat_data;
   logic             beat_last;
@@ -41,7 +41,7 @@ module fse_stream_in_port #(
     beat_last <= tlast;
   end
 
-  // Beats left in the pass
+  // Count the beats left
   // The count drops one cycle after the pin accepts, so the ready below also subtracts the beat in the pin registers.
   logic [19:0] left;
   logic [1:0]  pending;
@@ -58,7 +58,7 @@ module fse_stream_in_port #(
     end
   end
 
-  // Expect tlast on the last beat of each row
+  // Check tlast on the last beat of each row
   logic [7:0] column_left;
 
   assign column_left = left[7:0] - {7'b0, beat_valid};
@@ -75,7 +75,7 @@ module fse_stream_in_port #(
     end
   end
 
-  // Four-entry buffer
+  // Buffer four beats
   logic [WIDTH-1:0] entries [4];
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
@@ -110,7 +110,7 @@ module fse_stream_in_port #(
     end
   end
 
-  // Ready for the next cycle
+  // Decide the next ready
   // Room is counted as if the downstream never pops and the source sends on every ready cycle, which keeps the full rate with four entries.
   logic room;
   logic more_wanted;

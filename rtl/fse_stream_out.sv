@@ -73,7 +73,7 @@ module fse_stream_out #(
   assign smooth_ready = unit_ready && (pass_kind == KindSmoothing);
   assign blend_ready = unit_ready && (pass_kind == KindBlending);
 
-  // Input skid buffer
+  // Register the stall
   logic        beat_valid;
   logic        beat_ready;
   logic [63:0] beat_data;
@@ -91,7 +91,7 @@ module fse_stream_out #(
     .out_data  (beat_data)
   );
 
-  // Beats left in the pass
+  // Count the beats left
   logic        to_pixels;
   logic [19:0] left;
   logic        load;
@@ -110,7 +110,7 @@ module fse_stream_out #(
     end
   end
 
-  // Output registers
+  // Load the output registers
   logic output_free;
 
   assign output_free = to_pixels ? (!m_pix_tvalid || m_pix_tready) : (!m_map_tvalid || m_map_tready);
@@ -150,7 +150,7 @@ module fse_stream_out #(
     end
   end
 
-  // Pass output complete
+  // Flag the output complete
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_done <= 1'b1;
