@@ -279,6 +279,10 @@ proc scan_stitch {} {
   lappend chains [list ring_clk [scan_order $flops(ring_clk)]]
 
   # Wire each chain from its scan_in to its scan_out
+  set mode_net [[$block findBTerm scan_mode] getNet]
+  if {$mode_net eq "NULL"} {
+    error "scan: scan_mode drives nothing, so no chain end can be gated"
+  }
   set root_net [odb::dbNet_create $block scan_enable_root]
   set report [open $report_dir/scan_chains.rpt w]
   set sce_loads {}
@@ -321,34 +325,54 @@ proc scan_stitch {} {
       lappend sce_loads [list [$flop findITerm SCE] $x $y]
     }
 
-    # Drive scan_out from the last flop through a buffer, dropping its tie
+    # Drive scan_out from the last flop through an AND gate with scan_mode, as the interface requires.
+    # A gate that the netlist already has on the port is reused, and a tie on the port is removed.
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     set old [$out_port getNet]
+    set gate ""
     if {$old ne "NULL"} {
-      $out_port disconnect
-      set drivers [$old getITerms]
-      if {[llength $drivers] == 1 && [llength [$old getBTerms]] == 0} {
-        set tie_inst [[lindex $drivers 0] getInst]
-        odb::dbNet_destroy $old
-        set used 0
-        foreach iterm [$tie_inst getITerms] {
-          if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-            set used 1
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {__and2_} [[[$iterm getInst] getMaster] getName]]} {
+          set candidate [$iterm getInst]
+          foreach pin {A B} other {B A} {
+            if {[[$candidate findITerm $pin] getNet] eq $mode_net} {
+              set gate $candidate
+              set gate_input $other
+            }
           }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie_inst
         }
       }
     }
-    set out_net [odb::dbNet_create $block "scan_out_$bit"]
-    $out_port connect $out_net
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$bit"]
-    lassign [[lindex $members end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    scan_connect [$buffer findITerm A] $previous
-    scan_connect [$buffer findITerm X] $out_net
+    if {$gate ne ""} {
+      scan_connect [$gate findITerm $gate_input] $previous
+    } else {
+      if {$old ne "NULL"} {
+        $out_port disconnect
+        set drivers [$old getITerms]
+        if {[llength $drivers] == 1 && [llength [$old getBTerms]] == 0} {
+          set tie_inst [[lindex $drivers 0] getInst]
+          odb::dbNet_destroy $old
+          set used 0
+          foreach iterm [$tie_inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+              set used 1
+            }
+          }
+          if {!$used} {
+            odb::dbInst_destroy $tie_inst
+          }
+        }
+      }
+      set out_net [odb::dbNet_create $block "scan_out_$bit"]
+      $out_port connect $out_net
+      set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$bit"]
+      lassign [[lindex $members end] getLocation] x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      scan_connect [$gate findITerm A] $previous
+      scan_connect [$gate findITerm B] $mode_net
+      scan_connect [$gate findITerm X] $out_net
+    }
 
     puts $report "chain $bit $domain $length [[lindex $members 0] getName] [[lindex $members end] getName]"
     puts "scan: chain $bit ($domain) holds $length flops"

@@ -288,7 +288,8 @@ def main():
     check("supply layers layout", placed["special_layers"] <= {"met1", "met4", "met5"} and
           {"met4", "met5"} <= placed["special_layers"], f"supply wires on {sorted(placed['special_layers'])}")
 
-    # Scan chains, traced from each scan_in through SCD and Q
+    # Scan chains, traced from each scan_in through SCD and Q, to scan_out through buffers and
+    # the AND gate with scan_mode that the interface asks for
     loads = {}
     drivers = {}
     for net, connections in placed["nets"].items():
@@ -330,7 +331,11 @@ def main():
             next_queue = []
             for current in queue:
                 for inst, pin in loads.get(current, []):
-                    if pin == "A" and inst != "PIN" and re.search(r"__(clk)?buf_", placed["components"][inst][0]):
+                    master = placed["components"][inst][0] if inst != "PIN" else ""
+                    if pin == "A" and re.search(r"__(clk)?buf_", master):
+                        next_queue.append(net_of.get((inst, "X")))
+                    elif pin in ("A", "B") and re.search(r"__and2_", master) and \
+                            net_of.get((inst, "B" if pin == "A" else "A")) == pin_net.get("scan_mode"):
                         next_queue.append(net_of.get((inst, "X")))
                     else:
                         found.append((inst, pin))
