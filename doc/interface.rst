@@ -134,8 +134,9 @@ address    name          bits    meaning
 0x25       ID            7:0     0xF5
 =========  ============  ======  ====================================================
 
-Bits of a field that the table does not list read 0 and ignore writes. The
-shadow registers are cleared by the ring reset.
+Bits of a field that the table does not list read 0 and ignore writes.
+Addresses 0x11 to 0x17 and from 0x26 up are unmapped. The shadow registers are
+cleared by the ring reset.
 
 =====  ================  ==========  ==================================================
 bit    STATUS field      kept by     meaning
@@ -159,8 +160,13 @@ bit    ERRORS field      meaning (sticky, kept by the core)
 =====  ================  ==============================================================
 
 Core fields reach the ring side through the status handshake, a few ring
-cycles after they change. Both ``*_reset_seen`` flags are set after power-up,
-so you should clear them when you set the engine up.
+cycles after they change. Until the first status transfer after the ring
+reset, which takes about six ring cycles, STATUS bits 0, 1, 5 and 6, ERRORS,
+ACCEPTED and COMPLETED are undefined. ``core_reset_seen`` is set by every core
+reset. ``ring_reset_seen`` is cleared by the core reset and set whenever the
+core, out of reset, sees the ring reset asserted, so after power-up it is set
+only if the ring reset ends after the core reset. You should clear both when
+you set the engine up.
 
 Commands
 --------
@@ -176,7 +182,7 @@ The core takes the transfer into its queue when the queue has room, or at
 once if the command only clears flags. A command is accepted at that moment:
 ``ACCEPTED`` counts it, and nothing but a core reset can cancel it. Bit 1
 clears ``overrun`` and ``bad_address`` on the ring side when the command is
-written, and the core's sticky flags (``core_reset_seen``,
+written (a refused command clears nothing), and the core's sticky flags (``core_reset_seen``,
 ``ring_reset_seen``, ``ERRORS``) when the core accepts it.
 
 The core runs one pass at a time and queues one more. A command written while
