@@ -185,8 +185,8 @@ proc scan_connect {iterm net} {
   $iterm connect $net
 }
 
-# Buffer scan_en as a tree, splitting the loads by location
-proc scan_enable_tree {loads level} {
+# Buffer a test control as a tree, splitting the loads by location
+proc scan_buffer_tree {loads prefix level} {
   global scan_enable_fanout scan_enable_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $scan_enable_buffer]
@@ -226,7 +226,7 @@ proc scan_enable_tree {loads level} {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    set name "scan_enable_${level}_$index"
+    set name "${prefix}_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block $name]
     $buffer setLocation $x $y
@@ -238,7 +238,7 @@ proc scan_enable_tree {loads level} {
     lappend drivers [list [$buffer findITerm A] $x $y]
     incr index
   }
-  return [scan_enable_tree $drivers [expr {$level + 1}]]
+  return [scan_buffer_tree $drivers $prefix [expr {$level + 1}]]
 }
 
 # Stitch the chains by location after the first global placement
@@ -283,7 +283,6 @@ proc scan_stitch {} {
   if {$mode_net eq "NULL"} {
     error "scan: scan_mode drives nothing, so no chain end can be gated"
   }
-  set root_net [odb::dbNet_create $block scan_enable_root]
   set report [open $report_dir/scan_chains.rpt w]
   set sce_loads {}
   set bit 0
@@ -380,28 +379,43 @@ proc scan_stitch {} {
   }
   close $report
 
-  # Drive every scan enable from the port through a tree.
-  # The root buffer is placed by hand, because buffer_ports leaves out an input under case analysis.
-  set top_loads [lindex [scan_enable_tree $sce_loads 0] 0]
-  set port [$block findBTerm scan_en]
-  set en_net [$port getNet]
-  if {$en_net eq "NULL"} {
-    set en_net [odb::dbNet_create $block scan_en]
-    $port connect $en_net
+  # Drive scan_en and scan_mode from their ports through trees with a root buffer each.
+  # The root is placed by hand, because buffer_ports leaves out an input under case analysis.
+  foreach port_name {scan_en scan_mode} prefix {scan_enable scan_mode} {
+    set port [$block findBTerm $port_name]
+    set port_net [$port getNet]
+    if {$port_name eq "scan_en"} {
+      set loads $sce_loads
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block scan_en]
+        $port connect $port_net
+      }
+    } else {
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set top_loads [lindex [scan_buffer_tree $loads $prefix 0] 0]
+    set root [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] ${prefix}_root]
+    set root_net [odb::dbNet_create $block ${prefix}_root]
+    set sum_x 0
+    set sum_y 0
+    foreach load $top_loads {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    $root setLocation [expr {$sum_x / [llength $top_loads]}] [expr {$sum_y / [llength $top_loads]}]
+    $root setPlacementStatus PLACED
+    scan_connect [$root findITerm A] $port_net
+    scan_connect [$root findITerm X] $root_net
+    foreach load $top_loads {
+      scan_connect [lindex $load 0] $root_net
+    }
+    puts "scan: $port_name drives [llength $top_loads] loads or tree buffers through one root buffer"
   }
-  set root [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] scan_enable_root]
-  set sum_x 0
-  set sum_y 0
-  foreach load $top_loads {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
-  }
-  $root setLocation [expr {$sum_x / [llength $top_loads]}] [expr {$sum_y / [llength $top_loads]}]
-  $root setPlacementStatus PLACED
-  scan_connect [$root findITerm A] $en_net
-  scan_connect [$root findITerm X] $root_net
-  foreach load $top_loads {
-    scan_connect [lindex $load 0] $root_net
-  }
-  puts "scan: scan_en drives [llength $top_loads] tree buffers through one root buffer"
 }

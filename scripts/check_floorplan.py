@@ -324,6 +324,18 @@ def main():
             net = net_of.get((name, "CLK" if "dlclkp" in master else "A"))
         return None
 
+    def from_port(net, port):
+        for _ in range(16):
+            if net is None:
+                return False
+            if pin_net.get(port) == net:
+                return True
+            driver = drivers.get(net)
+            if driver is None or not re.search(r"__(clk)?buf_", driver[1]):
+                return False
+            net = net_of.get((driver[0], "A"))
+        return False
+
     def through_buffers(net):
         found = []
         queue = [net]
@@ -335,7 +347,7 @@ def main():
                     if pin == "A" and re.search(r"__(clk)?buf_", master):
                         next_queue.append(net_of.get((inst, "X")))
                     elif pin in ("A", "B") and re.search(r"__and2_", master) and \
-                            net_of.get((inst, "B" if pin == "A" else "A")) == pin_net.get("scan_mode"):
+                            from_port(net_of.get((inst, "B" if pin == "A" else "A")), "scan_mode"):
                         next_queue.append(net_of.get((inst, "X")))
                     else:
                         found.append((inst, pin))
