@@ -8,7 +8,7 @@ SYNTH_DONT_USE ?=
 EQCHECK_DIR := build/eqcheck
 CELLS_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: synth eqcheck cells synth-settings
+.PHONY: synth eqcheck eqcheck-layout cells synth-settings
 
 synth: $(SYNTH_NETLIST)
 
@@ -30,6 +30,21 @@ eqcheck: $(SYNTH_NETLIST)
 	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse.yaml > $(EQCHECK_DIR)/fse.yaml
 	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse.yaml
 	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/eqcheck.log
+
+# Prove a layout netlist with its scan chains against the RTL, in functional mode
+EQCHECK_NETLIST ?= build/layout/final.v
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+eqcheck-layout: $(EQCHECK_NETLIST)
+	mkdir -p $(EQCHECK_DIR)/layout
+	gatesyn ref --top fse_top --lib $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --remove-port scan_out -f $(SYNTH_LIST) -o $(EQCHECK_DIR)/layout/ref.v
+
+# Take scan_out off a copy of the netlist, because the RTL ties it low and the chains end there
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^\s*scan_out,\s*\n//m; s/\boutput\s*\[8:0\]\s*scan_out;/wire [8:0] scan_out;/' $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/layout/fse_top.v
+	! grep -q '^ *output .*scan_out;' $(EQCHECK_DIR)/layout/fse_top.v
+
+	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse_layout.yaml > $(EQCHECK_DIR)/fse_layout.yaml
+	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse_layout.yaml
+	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/layout/eqcheck.log
 
 cells: $(CELLS_INPUT)
 	python3 scripts/count_cells.py $(if $(FREEZE),--freeze) $(CELLS_INPUT)
