@@ -65,6 +65,12 @@ set_dont_touch $gates
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $constraints
 
+# Aim at 85% of the period with the 5% derate, which leaves room for the
+# propagated clock tree, wire delay and the late kit's added capacitance.
+# At an aim of 1 the estimate met the clock with ripple adders that missed it
+# by 0.6 ns once routed.
+set_layout_estimate -figures {aim 0.85 derate 0.05}
+
 # Build the netlist
 synthesize -stages $out_dir/stages
 
