@@ -58,8 +58,10 @@ on ``m_pix`` in the last blending pass and on ``m_map`` otherwise.
 
 With both inputs always valid and both outputs always ready, the engine takes
 one frame beat every cycle at any step, and the map at the rate that the frame
-lead allows. The workload measures this as input pixels per 1000 cycles, from
-the first to the last accepted input beat of each pass, and must reach 1950.
+lead allows. The workload measures this on the stream that paces each pass
+(the frame in alignment and blending passes, the map in the smoothing pass) as
+its pixels per 1000 cycles, from the first to the last accepted beat of that
+stream in each pass, summed over the passes. It must reach 1950.
 
 Misplaced tlast
 ~~~~~~~~~~~~~~~
