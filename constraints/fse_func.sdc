@@ -74,20 +74,20 @@ set_output_delay {*}$ring_clock -max 4.1 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Resets
-# Give both resets an input delay, although the maximum delay below governs every path from them.
-set_input_delay {*}$core_clock -max 3.6 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max 3.6 [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]
+# Count the resets' input delay from the clock edge, not from the mean arrival at the registers. The maximum delay below ignores clock latency, so a delay that carried the tree's latency would use up the bound.
+set_input_delay -clock clk -max 3.6 [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 3.6 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0.0 [get_ports ring_rst_n]
 # Bound both resets by a delay instead of a clock edge. Each asserts asynchronously, and fse_reset_sync releases it two edges later in its own domain.
 set_max_delay 9.09 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Drop their hold checks, because an asynchronous assertion has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
-# Bound every path between the two clocks to one clk period, without the clock trees. The clocks are asynchronous, and each crossing ends at an fse_sync first stage or at a payload register that the handshake holds still while the other side samples it.
-set_max_delay 9.09 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 9.09 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Bound every path from a register of one clock to the other clock to one clk period, without the clock trees. The clocks are asynchronous, and each crossing ends at an fse_sync first stage or at a payload register that the handshake holds still while the other side samples it. Ports keep their own budgets, so the bound starts at registers.
+set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 # Drop hold on the crossings, because no edge of one clock has a fixed phase to the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
