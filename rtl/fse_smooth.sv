@@ -17,10 +17,10 @@ module fse_smooth #(
 );
 
   // Register count of a filter lane, from its tap window to its depth
-  localparam int LANE_LATENCY = 16;
+  localparam int LANE_LATENCY = 17;
 
   // Queue size, enough to cover every emitting slot between issue and output
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 25;
   localparam logic [5:0] CAPACITY = 6'(QUEUE_DEPTH + 1);
 
   // Slot source code of the arriving row, since codes 0 to 3 name a buffer

@@ -34,26 +34,49 @@ module fse_smooth_lane (
     centre_index_1 <= taps[CENTRE][7:3];
   end
 
-  // Weight per tap
+  // Copy the range table into the lane, which halves the fan-out of each table bit
+  logic [63:0] lane_range_table;
+
+  always_ff @(posedge clk) begin
+    lane_range_table <= range_table;
+  end
+
+  // Look up the range weight per tap
   logic [24:0][3:0] range_value;
-  logic [24:0][6:0] weight;
-  logic [24:0][4:0] tap_index_2;
-  logic [4:0]       centre_index_2;
+  logic [24:0][3:0] range_weight;
+  logic [24:0][2:0] tap_conf_2;
+  logic [24:0][4:0] tap_index_look;
+  logic [4:0]       centre_index_look;
 
   for (genvar t = 0; t < 25; t++) begin : g_tap
     fse_smooth_range u_range (
-      .weights (range_table),
+      .weights (lane_range_table),
       .select  (range_index[t]),
       .value   (range_value[t])
     );
   end
 
+  // Register the lookup apart from the product, since both in one stage missed the clock by 1.0 ns after placement
   always_ff @(posedge clk) begin
     for (int t = 0; t < 25; t++) begin
-      weight[t] <= {4'b0000, tap_conf[t]} * {3'b000, range_value[t]};
-      tap_index_2[t] <= tap_index_1[t];
+      range_weight[t] <= range_value[t];
+      tap_conf_2[t] <= tap_conf[t];
+      tap_index_look[t] <= tap_index_1[t];
     end
-    centre_index_2 <= centre_index_1;
+    centre_index_look <= centre_index_1;
+  end
+
+  // Weight per tap
+  logic [24:0][6:0] weight;
+  logic [24:0][4:0] tap_index_2;
+  logic [4:0]       centre_index_2;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 25; t++) begin
+      weight[t] <= {4'b0000, tap_conf_2[t]} * {3'b000, range_weight[t]};
+      tap_index_2[t] <= tap_index_look[t];
+    end
+    centre_index_2 <= centre_index_look;
   end
 
   // Sum groups of five taps for the weight and for each index bit
