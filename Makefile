@@ -10,7 +10,7 @@ include tools/poppy.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: model-check cases bench early ci signoff
+.PHONY: model-check cases bench early ci signoff check-flow check-flow-bad bench-mutants
 
 # Hold the reference model to its hand-computed values and the cases to the model
 model-check:
@@ -24,6 +24,10 @@ cases:
 bench:
 	signoff run signoff/fse.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# Run them with coverage and mutants as well
+bench-mutants:
+	signoff run signoff/fse.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
 # Hold the placed layout's constraints and taps to the limits
 early: $(LAYOUT_DIR)/4_place.def
 	signoff run signoff/fse.toml --early $(LAYOUT_DIR)/4_place.def --out $(SIGNOFF_OUT)/early
@@ -33,3 +37,15 @@ ci:
 
 signoff:
 	signoff run signoff/fse.toml --out $(SIGNOFF_OUT)/full
+
+# Hold the last layout stage to the flow's checks, less what the pending list names
+LAYOUT_CHECK_STAGE ?= 6_route
+check-flow: $(LAYOUT_DIR)/$(LAYOUT_CHECK_STAGE).odb
+	LAYOUT_CHECK_STAGE=$(LAYOUT_CHECK_STAGE) $(call layout_run,$(LAYOUT_DIR)/logs/checks.log,flow/checks.tcl)
+	python3 scripts/check_flow.py --summary $(LAYOUT_DIR)/reports/checks_$(LAYOUT_CHECK_STAGE).txt --log $(LAYOUT_DIR)/logs/checks.log --drc $(LAYOUT_DIR)/reports/route_drc.rpt
+
+# Show that the flow checks fail on a bad layout's figures
+check-flow-bad:
+	@if python3 scripts/check_flow.py --summary tests/cases/flow_checks_bad/checks.txt --log tests/cases/flow_checks_bad/checks.log --drc tests/cases/flow_checks_bad/drc.rpt --pending tests/cases/flow_checks_bad/pending; \
+	then echo "check-flow-bad: the check passed a bad layout"; exit 1; \
+	else echo "check-flow-bad: the check failed as it must"; fi

@@ -26,6 +26,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Join the supply pins of the cells that this stage added
+global_connect
+
 write_db $layout_dir/5_cts.odb
 write_def $layout_dir/5_cts.def
 

@@ -59,8 +59,12 @@ repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
+# Join the supply pins of the cells that this stage added
+global_connect
+
 write_db $layout_dir/4_place.odb
 write_def $layout_dir/4_place.def
+write_verilog $layout_dir/4_place.v
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ step() {
 }
 
 step model make model-check
-step bench make bench
+step bench make bench-mutants
 step reset-x make reset-x
 step reset-x-bad make reset-x-bad
 step synth make synth
@@ -31,7 +31,9 @@ step reset-x-synth make reset-x-synth
 step cells make cells
 step cells-bad bash -c '! python3 scripts/count_cells.py --freeze tests/cases/banned_cells.v'
 step eqcheck make eqcheck
-step place make place
+step route make route
+step flow-checks make check-flow
+step flow-checks-bad make check-flow-bad
 step floorplan make check-floorplan
 step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
