@@ -16,7 +16,7 @@ set netlist [setting LAYOUT_NETLIST $root_dir/build/synth/fse_top.v]
 set mode_sdc(func) [setting LAYOUT_SDC_FUNC $root_dir/constraints/fse_func.sdc]
 set mode_sdc(shift) [setting LAYOUT_SDC_SHIFT $root_dir/constraints/fse_shift.sdc]
 set top fse_top
-set threads 4
+set threads 8
 
 # Kit views
 set pdk_dir $::env(PDK_ROOT)/$::env(PDK)
