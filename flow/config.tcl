@@ -136,8 +136,6 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 set place_density [setting LAYOUT_DENSITY 0.62]
 set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
-set channel_soft_blockage [setting LAYOUT_CHANNEL_BLOCKAGE 0]
-set channel_blockage_depth 20.0
 set tie_padding 1
 
 # Global route

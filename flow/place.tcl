@@ -7,39 +7,30 @@ source $flow_dir/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Keep placement light at the mouths of the macro channels when asked.
-# Global routing overflowed there on this kit once the channels filled with logic.
-if {$channel_soft_blockage} {
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-      lappend boxes [$inst getBBox]
-    }
+# Keep global placement out of the macro channels, which only buffers may still use.
+# Logic there talks to the central channel across the columns' inner edges, and the
+# channels' horizontal tracks at those edges cannot carry it.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend boxes [$inst getBBox]
   }
-  set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set depth [expr {round($channel_blockage_depth * $dbu)}]
-  set blockages 0
-  foreach upper $boxes {
-    foreach lower $boxes {
-      if {[$upper xMin] != [$lower xMin] || [$lower yMax] >= [$upper yMin]} {
-        continue
-      }
-      if {[$upper yMin] - [$lower yMax] > round(2 * ($macro_halo + $macro_channel_min) * $dbu)} {
-        continue
-      }
-      if {[$upper xMax] < $middle} {
-        set x_low [expr {[$upper xMax] - $depth}]
-      } else {
-        set x_low [$upper xMin]
-      }
-      set blockage [odb::dbBlockage_create $block $x_low [$lower yMax] [expr {$x_low + $depth}] [$upper yMin]]
-      $blockage setSoft
-      incr blockages
-    }
-  }
-  puts "place: $blockages soft blockages at channel mouths"
 }
+set blockages 0
+foreach upper $boxes {
+  foreach lower $boxes {
+    if {[$upper xMin] != [$lower xMin] || [$lower yMax] >= [$upper yMin]} {
+      continue
+    }
+    if {[$upper yMin] - [$lower yMax] > round(2 * ($macro_halo + $macro_channel_min) * $dbu)} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+    $blockage setSoft
+    incr blockages
+  }
+}
+puts "place: $blockages macro channels kept free of logic"
 
 # Place globally, timing driven, without scan wiring
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
