@@ -48,6 +48,7 @@ array set stage_modes [list \
   place func \
   cts $closure_modes \
   route $closure_modes \
+  final func \
 ]
 
 # Derates

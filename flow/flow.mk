@@ -10,7 +10,7 @@ layout_stamps := $(LAYOUT_DIR)/stamps
 layout_logs := $(LAYOUT_DIR)/logs
 include tools/layout.mk
 
-.PHONY: floorplan place cts route check-floorplan check-floorplan-bad layout-clean FORCE
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-clean FORCE
 FORCE:
 
 # Content stamps, rewritten only when a file's sum changes
@@ -39,8 +39,9 @@ pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,2_p
 place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,3_pdn)
 cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,4_place)
 route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,5_cts)
+final_inputs := $(flow_common) flow/final.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,6_route)
 
-all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) flow/views.py)
+all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) $(final_inputs) flow/views.py)
 $(foreach file,$(all_layout_inputs),$(eval $(call stamp_rule,$(file))))
 
 # Make the run-time SRAM views
@@ -59,11 +60,30 @@ $(eval $(call stage_rule,3_pdn,pdn))
 $(eval $(call stage_rule,4_place,place))
 $(eval $(call stage_rule,5_cts,cts))
 $(eval $(call stage_rule,6_route,route))
+$(eval $(call stage_rule,final,final))
 
 floorplan: $(call stage_db,3_pdn)
 place: $(call stage_db,4_place)
 cts: $(call stage_db,5_cts)
 route: $(call stage_db,6_route)
+final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/layout.png
+
+# Merge the cells' and the SRAMs' layouts into the routed design
+kit_dir = $(PDK_ROOT)/$(PDK)
+$(LAYOUT_DIR)/final.gds: $(call stage_db,final) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --top fse_top \
+	  --map $(kit_dir)/libs.tech/klayout/tech/sky130A.map \
+	  --lef $(kit_dir)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(kit_dir)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  --lef $(kit_dir)/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
+	  --lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --gds $(kit_dir)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  --gds $(kit_dir)/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+	  --out $@
+
+# Draw the layout picture
+$(LAYOUT_DIR)/reports/layout.png: $(call stage_db,final) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 -log $(layout_logs)/picture.log flow/picture.tcl
 
 # Hold the layout to the floorplan and scan targets
 check-floorplan: $(call stage_db,4_place)
