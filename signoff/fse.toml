@@ -18,7 +18,7 @@ sdc = ["constraints/fse_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -46,7 +46,20 @@ reason = "each domain sees the other's reset only through a synchronizer, as a s
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
 reason = "asynchronous reset inputs, released through fse_reset_sync in their own domain"
 
+# the shift mode bypasses both reset synchronizers, so each reset acts on its flops directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester controls every flop's reset directly"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits its address and mask inputs to 0.04 ns, which no cell of the kit drives at ss; they are held to the 0.75 ns maximum transition of the constraints"
+
+# the grid is fed at the met5 straps' west and east ends, where the block's VDD and VSS pins stand
 [power]
 mode = "func"
