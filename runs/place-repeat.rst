@@ -8,7 +8,10 @@ no other setting from the environment but those that ``LAYOUT_`` variables
 name and that the stamp file ``environment`` records.
 
 To prove it, the flow was run from the same netlist in separate folders, and
-the SHA-256 sums that the layout tool prints for each DEF were compared:
+the SHA-256 sums that the layout tool prints for each DEF were compared. The
+two runs at 4 threads ran the placement stage alone from the closing run's
+grid database, with the thread count set by a wrapper script outside the
+repository.
 
 =============================  =======  =========  ==================
 run                            commit   threads    ``4_place.def``
@@ -22,9 +25,12 @@ placement only, second         a4f104d  4          ``abd4e0961ed7966d``
 =============================  =======  =========  ==================
 
 The floorplan, pin and grid DEFs matched as well (``b74b3180``, ``5e348988``
-and ``ea351408``). Synthesis run again into another folder gave a netlist with
-the same sum as ``build/synth/fse_top.v``. Global placement is therefore
-repeatable here at 4 and at 8 threads, and even gives the same result at both.
+and ``ea351408``), and the repeat of the closing run, taken on through the
+clock tree and routing, gave the same ``5_cts.def`` (``b7793243``) and
+``6_route.def`` (``2f609414``). Synthesis run again into another folder gave a
+netlist with the same sum as ``build/synth/fse_top.v``. The flow is therefore
+repeatable here at 4 and at 8 threads, and placement even gives the same
+result at both.
 
 The two earlier runs left in the build folder, one routed and one stopped in
 global routing, did not have the same inputs. Their floorplan DEFs already
@@ -36,5 +42,5 @@ them cannot be told from what they left.
 Not checked
 -----------
 
-Only placement was compared bit for bit. The clock tree and routing of the
-closing run were not repeated.
+The GDS and the picture were not compared, since their writers may stamp
+them with the time.
