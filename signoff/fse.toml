@@ -3,10 +3,14 @@ include = "signoff/fse.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/fse_top.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/fse_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +22,7 @@ sdc = ["constraints/fse_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
