@@ -228,7 +228,8 @@ proc scan_buffer_tree {loads prefix level} {
     set y [expr {$sum_y / [llength $group]}]
     set name "${prefix}_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from its buffer, since netlist readers refuse a cell and a net of one name
+    set net [odb::dbNet_create $block ${name}_net]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     scan_connect [$buffer findITerm X] $net
@@ -402,7 +403,7 @@ proc scan_stitch {} {
     }
     set top_loads [lindex [scan_buffer_tree $loads $prefix 0] 0]
     set root [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] ${prefix}_root]
-    set root_net [odb::dbNet_create $block ${prefix}_root]
+    set root_net [odb::dbNet_create $block ${prefix}_root_net]
     set sum_x 0
     set sum_y 0
     foreach load $top_loads {
