@@ -137,6 +137,7 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 set place_density [setting LAYOUT_DENSITY 0.62]
 set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
+set read_fence_rows 4
 set tie_padding 1
 
 # Global route

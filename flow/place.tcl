@@ -7,15 +7,42 @@ source $flow_dir/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Keep global placement out of the macro channels, which only buffers may still use.
-# Logic there talks to the central channel across the columns' inner edges, and the
-# channels' horizontal tracks at those edges cannot carry it.
+# Fence each macro's read registers in a strip above its dout1 pins.
+# The read data arrives after the falling edge and the pin drives at most 28 fF,
+# so the capture flop must stand at the pin and the long wire come after it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fence_height [expr {$read_fence_rows * $row_height}]
+set halo [expr {round($macro_halo * $dbu)}]
 set boxes {}
+set fenced 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend boxes [$inst getBBox]
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes $box
+  set region [odb::dbRegion_create $block read_[string map {. _} [$inst getName]]]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $halo + $fence_height}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match dout1* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop ne $inst && [[$flop getMaster] isSequential]} {
+        $region addInst $flop
+        incr fenced
+      }
+    }
   }
 }
+puts "place: $fenced read registers fenced at their macros' dout1 pins"
+
+# Keep global placement out of the rest of the macro channels, which only buffers may still use.
+# Logic there talks to the central channel across the columns' inner edges, and the
+# channels' horizontal tracks at those edges cannot carry it.
 set blockages 0
 foreach upper $boxes {
   foreach lower $boxes {
@@ -25,7 +52,8 @@ foreach upper $boxes {
     if {[$upper yMin] - [$lower yMax] > round(2 * ($macro_halo + $macro_channel_min) * $dbu)} {
       continue
     }
-    set blockage [odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+    set bottom [expr {[$lower yMax] + $halo + $fence_height}]
+    set blockage [odb::dbBlockage_create $block [$upper xMin] $bottom [$upper xMax] [$upper yMin]]
     $blockage setSoft
     incr blockages
   }
@@ -46,6 +74,7 @@ scan_stitch
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports
+
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
