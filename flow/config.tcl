@@ -138,6 +138,8 @@ set place_density [setting LAYOUT_DENSITY 0.62]
 set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
 set read_fence_rows 4
+set slew_margin 10
+set port_buffer sky130_fd_sc_hd__buf_2
 set tie_padding 1
 
 # Global route

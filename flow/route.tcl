@@ -32,6 +32,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 
 # Repair timing on extracted wires, routing again after each round
 repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
+  -design_args [list -slew_margin $slew_margin] \
   -setup_margin $setup_margin -hold_margin $hold_margin
 check_antennas -report_file $report_dir/route_antenna.rpt
 
