@@ -138,7 +138,7 @@ set place_density [setting LAYOUT_DENSITY 0.62]
 set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
 set read_fence_rows 4
-set slew_margin 10
+set slew_margin 20
 set port_buffer sky130_fd_sc_hd__buf_2
 set tie_padding 1
 
@@ -154,7 +154,7 @@ set hold_margin 0.15
 set setup_margin 0.0
 
 # Routing
-set antenna_margin 30
+set antenna_margin 50
 set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

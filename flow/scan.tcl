@@ -371,7 +371,15 @@ proc scan_stitch {} {
       $gate setPlacementStatus PLACED
       scan_connect [$gate findITerm A] $previous
       scan_connect [$gate findITerm B] $mode_net
-      scan_connect [$gate findITerm X] $out_net
+
+      # Drive the port through a buffer, as every other output port is
+      set gated_net [odb::dbNet_create $block "scan_out_gated_$bit"]
+      scan_connect [$gate findITerm X] $gated_net
+      set port_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$bit"]
+      $port_buffer setLocation $x $y
+      $port_buffer setPlacementStatus PLACED
+      scan_connect [$port_buffer findITerm A] $gated_net
+      scan_connect [$port_buffer findITerm X] $out_net
     }
 
     puts $report "chain $bit $domain $length [[lindex $members 0] getName] [[lindex $members end] getName]"
