@@ -21,6 +21,8 @@ NEGATIVE_EDGE = re.compile(r"__s?df[a-z]*n_\d+$")
 # Cells that pass a signal from A to X unchanged, or to Y inverted
 BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+# A chain's last flop reaches scan_out through an AND gate with scan_mode, which passes it in scan mode
+AND_GATE = re.compile(r"__and2_\d+$")
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "COUT_N", "SUM", "dout0", "dout1"}
 
@@ -243,6 +245,9 @@ def forward(netlist, net, inverted):
                 queue.append((netlist.find(connections["X"]), polarity))
             elif pin == "A" and INVERTER.search(master) and connections.get("Y"):
                 queue.append((netlist.find(connections["Y"]), not polarity))
+            elif pin in ("A", "B") and AND_GATE.search(master) and connections.get("X") and \
+                    backward(netlist, connections.get("B" if pin == "A" else "A"), False) == ("scan_mode", False):
+                queue.append((netlist.find(connections["X"]), polarity))
             else:
                 loads.append((name, pin, polarity))
     return loads, ports
