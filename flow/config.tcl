@@ -139,7 +139,6 @@ set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
 set read_fence_rows 4
 set slew_margin 20
-set port_buffer sky130_fd_sc_hd__buf_2
 set tie_padding 1
 
 # Global route
@@ -155,6 +154,7 @@ set setup_margin 0.0
 
 # Routing
 set antenna_margin 50
+set routed_slew_margin 5
 set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -75,29 +75,6 @@ scan_stitch
 estimate_parasitics -placement
 buffer_ports
 
-# Buffer the scan outputs too, which buffer_ports leaves out because case analysis holds them low
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  if {![regexp {__buf_} $driver]} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
-    incr port_buffers
-  }
-}
-puts "place: buffered $port_buffers more output ports"
-
-# Keep every output port's buffer through the later repairs
-set_dont_touch [get_nets -of_objects [get_ports -filter "direction == output"]]
-
 # Repair slew with a margin, since routed wires came out up to 2% slower than the estimate
 repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
