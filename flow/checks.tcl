@@ -75,8 +75,12 @@ puts $summary "unrouted_nets $unrouted"
 if {$routed} {
   foreach corner {slow fast} {
     set spef $layout_dir/${stage_input}_$corner.spef
-    if {[file exists $spef]} {
-      read_spef -corner $corner $spef
+    if {![file exists $spef]} {
+      error "checks: missing parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+    foreach mode [lrange $modes 1 end] {
+      read_spef -corner ${mode}_$corner $spef
     }
   }
 } else {
