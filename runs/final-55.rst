@@ -1,12 +1,10 @@
-Closing layout at 55%
-=====================
+First routed layout at 55%
+==========================
 
-This is the flow's closing run, ``make final`` with every stage run anew at
-commit a4f104d, on the current netlist (53,383 cells). It ran in about four
-minutes on 8 threads and wrote ``final.odb``, ``final.def``, ``final.v`` and
-``final.gds`` in ``build/layout``.
-
-.. image:: final-55.png
+This was the flow's first closing run, ``make final`` with every stage run
+anew at commit a4f104d, on the current netlist (53,383 cells). It ran in about
+four minutes on 8 threads and wrote ``final.odb``, ``final.def``, ``final.v``
+and ``final.gds`` in ``build/layout``.
 
 Floorplan
 ---------
@@ -61,10 +59,34 @@ layouts and the SRAM's layout in place of their abstracts. The block's 772 pin
 shapes are copied from datatype 16 to 20, so that wires at the next level join
 them.
 
+Sign-off
+--------
+
+The sign-off groups for slack and electrical rules were run on this layout
+(``--only slack,electrical``). Slack passed all 48 items, with +0.475 ns of
+setup and +0.147 ns of hold, within 10 ps of the flow's own figures. The
+electrical group failed::
+
+    fail slew/func/ss_100C_1v60: 7 pins over; worst antbuf22459/A 0.7628 ns (at most 0.75)
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[7]
+
+The slew misses are up to 2% over the limit on routed wires that the repair
+had left just under it on estimated ones. The scan outputs had no buffer
+because ``buffer_ports`` leaves out ports that case analysis holds constant,
+and ``scan_mode`` is held low in the functional mode. Commit bb4dca2 buffers
+every output that ``buffer_ports`` left out and repairs slew with a 10%
+margin at placement and after routing.
+
+A whole sign-off run on a copy of this layout found 19 nets and 20 pins over
+the antenna ratio (four ``s_map_tdata`` inputs and 15 nets of repair
+buffers), where the flow's own antenna check had found none. Commit bc04959
+raised the antenna margin of the repair from 30% to 50%.
+
 Not checked
 -----------
 
-Sign-off was not run on this layout, so DRC and LVS of the GDS, static IR drop
-and the sign-off timing of the SRAM paths are open. The SRAM read paths rest
-on the typical-only view with a 10% derate and are estimates. The clock skew
-above ``-max_skew`` was left as it is, because every scene meets timing.
+Apart from the whole sign-off run above, whose other results are not recorded
+here, DRC, LVS and static IR drop were not checked on this layout. The SRAM
+read paths rest on the typical-only view with a 10% derate and are estimates.
+The clock skew above ``-max_skew`` was left as it is, because every scene
+meets timing.
