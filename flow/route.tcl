@@ -17,9 +17,8 @@ foreach {layer adjustment} $route_adjustment {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
-# Protect long nets with diodes and repair what the routes cost.
-# Diodes alone, because the load gates that the repair can also use raised two clock nets' slew to 1 ns.
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin -diode_only
+# Protect long nets with diodes and repair what the routes cost
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -40,7 +39,8 @@ repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
 
 # Repair the antennas of the rounds' new wires with the same margin, and route them.
 # The rounds' own repair keeps no margin, and sign-off's check then found seven nets up to 2% over.
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin -diode_only
+# Diodes alone left 56 nets over sign-off's rule that the flow's own check passed.
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 check_antennas -report_file $report_dir/route_antenna.rpt
 
