@@ -6,21 +6,36 @@ folder. Slacks are the flow's own, at ss for setup and ff for hold, with scan
 flops, 5% OCV and the setup uncertainty. Placed figures use placement
 parasitics and ideal clocks, routed ones extracted parasitics. Overflow counts
 the gcell edges that global routing found short of free tracks, in the check
-after placement or in the route stage. Utilization is the plan's (cell area
-over the placeable core), at the start and at the last stage reached. Every
-run has the same die, 1197.84 x 3593.12 um.
+after placement or in the route stage. DRC is the router's count. Utilization
+is the plan's (cell area over the placeable core), at the start and at the
+last stage reached. Every run has the same die, 1197.84 x 3593.12 um. The last
+column names the sign-off groups that were run on the layout and their
+outcome.
 
-========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============
-run                       commit   reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  core (mm2)  utilization (%)
-========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============
-place-open-channels (x2)  1779c96  place    +0.095    0         +0.046     1,762     --   4.182       54.9 / 61.5
-route-closed-channels     1779c96  route    +0.484    0         +0.150     0         0    4.182       54.9 / 63.5
-route-lower-adjustments   1779c96  route    +0.407    0         +0.133     0         0    4.182       54.9 / 63.5
-final-55                  a4f104d  final    +0.484    0         +0.150     0         0    4.182       54.9 / 63.5
-place-repeat (x3)         a4f104d  place    -0.427    -1.420    +0.052     0         --   4.182       54.9 / 60.8
-========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============
+========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
+run                       commit   reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  core (mm2)  utilization (%)  sign-off groups
+========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
+place-open-channels (x2)  1779c96  place    +0.095    0         +0.046     1,762     --   4.182       54.9 / 61.5      --
+route-closed-channels     1779c96  route    +0.484    0         +0.150     0         0    4.182       54.9 / 63.5      --
+route-lower-adjustments   1779c96  route    +0.407    0         +0.133     0         0    4.182       54.9 / 63.5      --
+final-55                  a4f104d  final    +0.484    0         +0.150     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+place-repeat (x3)         a4f104d  place    -0.427    -1.420    +0.052     0         --   4.182       54.9 / 60.8      --
+route-read-fences         230e9f5  route    +0.756    0         +0.146     0         0    4.182       54.9 / 63.2      --
+final-55-ports            bb4dca2  final    +0.055    0         +0.148     0         0    4.182       54.9 / 63.6      slack pass, electrical fail
+final-55-repaired         1217605  final    +0.476    0         +0.167     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+final-55-diodes           9a49e68  final    +0.794    0         +0.166     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+final-55-closing          c5d1a78  final    +0.458    0         +0.167     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
 channel blockages switched on by a setting, which commit fb09888 then made the
 flow's default. place-repeat holds the three placements (one at 8 threads, two
-at 4) that gave the same DEF as final-55.
+at 4) that gave the same DEF as final-55. The antenna miss of final-55 was
+found by a whole sign-off run on a copy of that layout. final-55-diodes and
+final-55-closing changed only the route stage, and reuse the placement and
+clock tree of final-55-repaired.
+
+final-55-closing is the layout in ``build/layout``. Every scene meets timing
+there in the flow and at sign-off, the router leaves no violation, and the
+sign-off groups for electrical rules and antennas still fail, as its record
+tells.
