@@ -1,0 +1,35 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit d1a5079. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+=====================================  ===========================================
+figure                                 value
+=====================================  ===========================================
+synthesized cells                      53,383 and 14 SRAMs (``make synth``)
+flops                                  12,739
+banned instances                       236, 0.44% of the cells (limit 2%)
+cell area after the scan swap          702,037 um2, taps included
+placeable core at 55%                  1.319 mm2 (the core less macros, halos and
+                                       corridors)
+outline                                1197.84 x 3593.12 um, 3:1, 4.304 mm2 die,
+                                       core 1167.48 x 3582.24 um
+starting utilization                   54.9%
+=====================================  ===========================================
+
+The cell count is about 60% of the planned 90,000. With two lanes, the
+largest value of the sizing parameter, the units came out smaller than the
+plan's estimates (the smoothing filter 23,000 cells against 30,000, the
+focus unit 6,300 against 18,000), and no logic was added to reach a size. The
+die therefore follows from the SRAM columns more than from the cells: at 55%
+the central channel is 207.9 um wide, against the plan's 280 um.
+
+The last RTL change before the freeze registered the smoothing range lookup
+apart from its product, because placement at ss put the two in one stage
+1.0 ns past the clock (``u_smooth.range_table[16]`` to
+``g_lane[1].u_lane.weight[138]``).
+
+``LANES = 1`` is not implemented in the RTL. Every unit takes the parameter,
+but the datapaths are written for two lanes, and only two lanes are built and
+verified.
