@@ -22,6 +22,8 @@ closing run                    a4f104d  8          ``abd4e0961ed7966d``
 repeat of the closing run      a4f104d  8          ``abd4e0961ed7966d``
 placement only, first          a4f104d  4          ``abd4e0961ed7966d``
 placement only, second         a4f104d  4          ``abd4e0961ed7966d``
+free port nets                 1217605  8          ``11673656f4ea32f1``
+repeat with the closing flow   c5d1a78  8          ``11673656f4ea32f1``
 =============================  =======  =========  ==================
 
 The floorplan, pin and grid DEFs matched as well (``b74b3180``, ``5e348988``
@@ -30,7 +32,9 @@ clock tree and routing, gave the same ``5_cts.def`` (``b7793243``) and
 ``6_route.def`` (``2f609414``). Synthesis run again into another folder gave a
 netlist with the same sum as ``build/synth/fse_top.v``. The flow is therefore
 repeatable here at 4 and at 8 threads, and placement even gives the same
-result at both.
+result at both. The read-register fences and the port and slew changes that
+came later kept placement repeatable (the last two rows, whose placement stage
+is the same).
 
 The two earlier runs left in the build folder, one routed and one stopped in
 global routing, did not have the same inputs. Their floorplan DEFs already
