@@ -82,8 +82,9 @@ port buffers. Two misses are left for the next work:
 - The seven slew misses lie on two clock nets, ``clknet_11_0__f_clk`` and
   ``clknet_0_ring_clk``, on which the antenna repair hung load gates
   (``antload291`` and ``antload292``). Diodes alone removed them but left 56
-  antenna nets over the rule. Keeping the repair's gates off the clock nets
-  alone is the next step to try.
+  antenna nets over the rule, and keeping every clock net from the repairs
+  (the trial route-clock-nets-kept) cost 0.43 ns of setup and left 12 slew
+  misses elsewhere.
 
 Not checked
 -----------

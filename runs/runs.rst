@@ -25,6 +25,7 @@ final-55-ports            bb4dca2  final    +0.055    0         +0.148     0    
 final-55-repaired         1217605  final    +0.476    0         +0.167     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
 final-55-diodes           9a49e68  final    +0.794    0         +0.166     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
 final-55-closing          c5d1a78  final    +0.458    0         +0.167     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+route-clock-nets-kept     c5d1a78  final    +0.014    0         +0.163     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -33,7 +34,8 @@ flow's default. place-repeat holds the three placements (one at 8 threads, two
 at 4) that gave the same DEF as final-55. The antenna miss of final-55 was
 found by a whole sign-off run on a copy of that layout. final-55-diodes and
 final-55-closing changed only the route stage, and reuse the placement and
-clock tree of final-55-repaired.
+clock tree of final-55-repaired, as does the trial route-clock-nets-kept, which
+was made with a route script outside the repository.
 
 final-55-closing is the layout in ``build/layout``. Every scene meets timing
 there in the flow and at sign-off, the router leaves no violation, and the
