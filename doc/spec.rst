@@ -417,6 +417,11 @@ row  west      east      logic beside it
 7    smooth2   smooth3   divider, south end
 ===  ========  ========  ==========================================
 
+Logic fills the central channel and the two end regions. The macro channels
+hold only the strips of read registers beside each macro's ``dout1`` pins,
+repair buffers and wires, because logic spread into them had to cross the
+columns' inner edges, where the channels have too few horizontal tracks.
+
 Stream pins stand on the west and east edges in front of the channel or end
 region nearest the unit that they feed, and each 64-bit map stream is spread
 over two channels. The clock and ring input pins are on the north edge and the
