@@ -35,8 +35,12 @@ early: $(LAYOUT_DIR)/4_place.def
 ci:
 	bash scripts/ci.sh
 
-signoff:
-	signoff run signoff/fse.toml --out $(SIGNOFF_OUT)/full
+# Rebuild every stage, run the whole sign-off, then the project's own checks
+signoff: final
+	signoff run signoff/fse.toml -j 8 --out $(SIGNOFF_OUT)/full; \
+	status=$$?; \
+	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow && \
+	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Hold the last layout stage to the flow's checks, less what the pending list names
 LAYOUT_CHECK_STAGE ?= 6_route
