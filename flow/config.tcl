@@ -22,7 +22,7 @@ set threads 8
 set pdk_dir $::env(PDK_ROOT)/$::env(PDK)
 set cell_dir $pdk_dir/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set cell_lefs [list $views_dir/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
 set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8

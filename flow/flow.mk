@@ -30,7 +30,8 @@ $(layout_environment): FORCE
 	@rm -f $@.new
 
 flow_common := flow/config.tcl flow/setup.tcl $(layout_environment)
-views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+  $(LAYOUT_DIR)/views/sky130_fd_sc_hd.lef
 stage_db = $(LAYOUT_DIR)/$(1).odb
 
 floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_FUNC) $(views)

@@ -40,6 +40,21 @@ def main():
         print("views: the kit's SRAM views no longer match this script", file=sys.stderr)
         sys.exit(1)
 
+    # Take the gate area off the antenna diode, which the kit's cell LEF counts as a gate.
+    # Counted so, a diode cut a net's ratio about fourfold in the router's check, and
+    # sign-off's check, which reads no such area, found nets over the rule.
+    cells = os.path.join(os.environ["PDK_ROOT"], os.environ.get("PDK", "sky130A"), "libs.ref", "sky130_fd_sc_hd", "lef")
+    with open(os.path.join(cells, "sky130_fd_sc_hd.lef")) as handle:
+        lef = handle.read()
+    diode = re.compile(r"(MACRO sky130_fd_sc_hd__diode_2\n.*?)^\s*ANTENNAGATEAREA [0-9.]+ ;\n(.*?^END sky130_fd_sc_hd__diode_2\n)", re.M | re.S)
+    lef, found = diode.subn(r"\1\2", lef)
+    if found != 1:
+        print("views: the kit's diode view no longer matches this script", file=sys.stderr)
+        sys.exit(1)
+    with open(os.path.join(out_dir, "sky130_fd_sc_hd.lef"), "w") as handle:
+        handle.write(lef)
+    print("views: removed the gate area of the antenna diode from the cell LEF")
+
 
 if __name__ == "__main__":
     main()
