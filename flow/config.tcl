@@ -147,6 +147,9 @@ set route_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_inset 20.0
+set trunk_spacing 450.0
+set trunk_lanes {-12.0 12.0}
 set cts_max_skew [setting LAYOUT_CTS_MAX_SKEW 0.25]
 set cts_cluster_size [setting LAYOUT_CTS_CLUSTER_SIZE 24]
 set hold_margin 0.15
