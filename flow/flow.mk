@@ -10,7 +10,7 @@ layout_stamps := $(LAYOUT_DIR)/stamps
 layout_logs := $(LAYOUT_DIR)/logs
 include tools/layout.mk
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad layout-clean FORCE
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad clock-report clock-report-bad layout-clean FORCE
 FORCE:
 
 # Content stamps, rewritten only when a file's sum changes
@@ -95,6 +95,21 @@ check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def --pins tests/cases/floorplan_bad; \
 	then echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	else echo "check-floorplan-bad: the check failed as it must"; fi
+
+# Measure the clock trees of the routed layout at every corner
+clock_report_tool = $(call layout_run,{log},scripts/clock_report.tcl)
+clock-report: $(call stage_db,final)
+	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --out $(LAYOUT_DIR)/clock_report
+
+# Show that the clock report fails on an SRAM clocked late
+clock-report-bad: $(views)
+	@mkdir -p $(LAYOUT_DIR)/clock_report_bad
+	@python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) \
+	  --netlist tests/cases/clock_bad/clock_bad.v --top clock_bad --sdc tests/cases/clock_bad/clock_bad.sdc --clocks clk \
+	  --out $(LAYOUT_DIR)/clock_report_bad | tee $(LAYOUT_DIR)/clock_report_bad/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for a missed bound, got $$status"; exit 1; fi; \
+	if ! grep -q '^FAIL .*SRAM pin memory/clk0 ' $(LAYOUT_DIR)/clock_report_bad/report.txt; then echo "clock-report-bad: no failure names memory/clk0"; exit 1; fi; \
+	echo "clock-report-bad: the check failed on the late SRAM clock as it must"
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
