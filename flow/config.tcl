@@ -156,8 +156,9 @@ set hold_margin 0.15
 set setup_margin 0.0
 
 # Routing
-set antenna_margin 50
-set routed_slew_margin 5
+set antenna_margin 20
+set routed_antenna_margin 10
+set routed_slew_margin 10
 set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
