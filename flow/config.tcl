@@ -48,6 +48,7 @@ array set stage_modes [list \
   place func \
   cts $closure_modes \
   route $closure_modes \
+  antenna $closure_modes \
   final func \
 ]
 
@@ -158,6 +159,7 @@ set setup_margin 0.0
 # Routing
 set antenna_margin 20
 set routed_antenna_margin 10
+set antenna_buffer sky130_fd_sc_hd__buf_4
 set routed_slew_margin 10
 set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2

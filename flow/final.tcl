@@ -1,7 +1,7 @@
 # Final views
 
 set stage_name final
-set stage_input 6_route
+set stage_input 6_antenna
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 

@@ -40,9 +40,11 @@ pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,2_p
 place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,3_pdn)
 cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,4_place)
 route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,5_cts)
-final_inputs := $(flow_common) flow/final.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,6_route)
+antenna_list := $(LAYOUT_DIR)/reports/antenna_6_route.txt
+antenna_inputs := $(flow_common) flow/antenna.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,6_route) $(antenna_list)
+final_inputs := $(flow_common) flow/final.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,6_antenna)
 
-all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) $(final_inputs) flow/views.py)
+all_layout_inputs := $(sort $(floorplan_inputs) $(pins_inputs) $(pdn_inputs) $(place_inputs) $(cts_inputs) $(route_inputs) $(antenna_inputs) $(final_inputs) flow/views.py flow/antenna_list.tcl)
 $(foreach file,$(all_layout_inputs),$(eval $(call stamp_rule,$(file))))
 
 # Make the run-time SRAM views
@@ -61,6 +63,7 @@ $(eval $(call stage_rule,3_pdn,pdn))
 $(eval $(call stage_rule,4_place,place))
 $(eval $(call stage_rule,5_cts,cts))
 $(eval $(call stage_rule,6_route,route))
+$(eval $(call stage_rule,6_antenna,antenna))
 $(eval $(call stage_rule,final,final))
 
 floorplan: $(call stage_db,3_pdn)
@@ -68,6 +71,10 @@ place: $(call stage_db,4_place)
 cts: $(call stage_db,5_cts)
 route: $(call stage_db,6_route)
 final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/layout.png
+
+# List the gate pins that the open antenna check finds over the rules on the routed layout
+$(antenna_list): $(call stamp,$(call stage_db,6_route)) $(call stamp,flow/antenna_list.tcl) $(call stamp,flow/config.tcl)
+	openroad -exit -no_splash -threads 4 -log $(layout_logs)/antenna_list.log flow/antenna_list.tcl
 
 # Merge the cells' and the SRAMs' layouts into the routed design
 kit_dir = $(PDK_ROOT)/$(PDK)
