@@ -39,7 +39,7 @@ ci:
 signoff: final
 	signoff run signoff/fse.toml -j 8 --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
-	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report && \
+	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Hold the last layout stage to the flow's checks, less what the pending list names

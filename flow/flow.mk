@@ -10,7 +10,7 @@ layout_stamps := $(LAYOUT_DIR)/stamps
 layout_logs := $(LAYOUT_DIR)/logs
 include tools/layout.mk
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad clock-report clock-report-bad layout-clean FORCE
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad clock-report clock-report-bad handoff handoff-bad layout-clean FORCE
 FORCE:
 
 # Content stamps, rewritten only when a file's sum changes
@@ -117,6 +117,28 @@ clock-report-bad: $(views)
 	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for a missed bound, got $$status"; exit 1; fi; \
 	if ! grep -q '^FAIL .*SRAM pin memory/clk0 ' $(LAYOUT_DIR)/clock_report_bad/report.txt; then echo "clock-report-bad: no failure names memory/clk0"; exit 1; fi; \
 	echo "clock-report-bad: the check failed on the late SRAM clock as it must"
+
+# Write the views for chip integration, one corner a session, and check them
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+export HANDOFF_DIR
+handoff: $(call stage_db,final) $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_CORNER=ss_100C_1v60 $(call layout_run,$(HANDOFF_DIR)/logs/ss_100C_1v60.log,flow/handoff.tcl)
+	HANDOFF_CORNER=ff_n40C_1v95 $(call layout_run,$(HANDOFF_DIR)/logs/ff_n40C_1v95.log,flow/handoff.tcl)
+	HANDOFF_CORNER=tt_025C_1v80 $(call layout_run,$(HANDOFF_DIR)/logs/tt_025C_1v80.log,flow/handoff.tcl)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/fse_top.gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/fse_top.v
+	cp constraints/fse_func.sdc constraints/fse_shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --layout-dir $(LAYOUT_DIR)
+
+# Show that the hand-off check fails on a bad set of views
+handoff-bad:
+	@output=$$(python3 scripts/check_handoff.py --handoff tests/cases/handoff_bad/handoff \
+	  --layout-dir tests/cases/handoff_bad/source --constraints tests/cases/handoff_bad/source); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "handoff-bad: expected exit 1 from the check, got $$status"; exit 1; fi; \
+	if ! grep -q '^handoff: lef pins .* FAIL .*missing data_out' <<< "$$output"; then echo "handoff-bad: no failure names the missing data_out pin"; exit 1; fi; \
+	echo "handoff-bad: the check failed on the bad hand-off as it must"
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

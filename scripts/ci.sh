@@ -41,6 +41,8 @@ step reset-x-placed make reset-x-placed
 step floorplan-bad make check-floorplan-bad
 step clock-report make clock-report
 step clock-report-bad make clock-report-bad
+step handoff make handoff
+step handoff-bad make handoff-bad
 step early make early
 
 echo "failed steps: ${failures[*]:-none}"
