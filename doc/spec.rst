@@ -430,8 +430,23 @@ met5. Horizontal met5 straps are fed at their west and east ends, where the
 chip's grid meets the block. The static drop limit is 3% per rail, with each
 SRAM counted at 5 mW.
 
-The clock enters at the north edge and runs down a trunk in the central
-channel. Macros and flops are balanced on one tree.
+Clock tree
+----------
+
+Each clock enters at the north edge and runs down a trunk in the central
+channel: five ``clkbuf_16`` stages, about 440 um apart, from the pin to the
+core's middle, ``clk`` and ``ring_clk`` in lanes 24 um apart. One tree is
+built below each trunk's last stage, and it balances the macros' clock pins
+with the flops. The trunk is placed by the clock tree stage and kept
+don't-touch, so that the tree builder and the repairs leave it as placed.
+
+At every corner (ss, ff and tt, each with its own extraction rules) each SRAM
+clock pin must arrive within 0.5 ns of the mean arrival at the ``clk`` flops.
+A later macro clock takes from the 3.3 ns left after a read, and an earlier
+one from the hold margin at the address and data pins. ``make clock-report``
+measures the insertion delay and skew of each clock and the macros' offsets,
+and fails on a miss. Sign-off holds the port registers to its own window
+around the mean.
 
 Timing budget
 -------------
