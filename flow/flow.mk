@@ -77,6 +77,7 @@ $(antenna_list): $(call stamp,$(call stage_db,6_route)) $(call stamp,flow/antenn
 	openroad -exit -no_splash -threads 4 -log $(layout_logs)/antenna_list.log flow/antenna_list.tcl
 
 # Merge the cells' and the SRAMs' layouts into the routed design
+PYTHON_EXE ?= python3
 kit_dir = $(PDK_ROOT)/$(PDK)
 $(LAYOUT_DIR)/final.gds: $(call stage_db,final) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --top fse_top \
