@@ -35,9 +35,11 @@ early: $(LAYOUT_DIR)/4_place.def
 ci:
 	bash scripts/ci.sh
 
-# Rebuild every stage, run the whole sign-off, then the project's own checks
+# Rebuild every stage, run the whole sign-off, then the project's own checks.
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/fse.toml -j 8 --out $(SIGNOFF_OUT)/full; \
+	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
