@@ -26,6 +26,10 @@ final-55-repaired         1217605  final    +0.476    0         +0.167     0    
 final-55-diodes           9a49e68  final    +0.794    0         +0.166     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
 final-55-closing          c5d1a78  final    +0.458    0         +0.167     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
 route-clock-nets-kept     c5d1a78  final    +0.014    0         +0.163     0         0    4.182       54.9 / 63.5      slack pass, electrical and antenna fail
+trunk-antennas t1         ffbd47e  final    +0.188    0         +0.147     0         0    4.182       54.9 / 63.5      antenna pass, electrical and clocks fail
+trunk-antennas t3         6c9628f  final    +0.332    0         +0.155     0         0    4.182       54.9 / 64.2      antenna and clocks pass, electrical fail
+trunk-antennas t4         6c9628f  final    +0.780    0         +0.171     0         0    4.182       54.9 / 63.6      clocks pass, antenna and electrical fail
+trunk-antennas t5         9092278  antenna  +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      electrical and clocks pass, antenna fail
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -37,7 +41,13 @@ final-55-closing changed only the route stage, and reuse the placement and
 clock tree of final-55-repaired, as does the trial route-clock-nets-kept, which
 was made with a route script outside the repository.
 
-final-55-closing is the layout in ``build/layout``. Every scene meets timing
+The trunk-antennas runs (t1, t3, t4 and t5 of ``runs/trunk-antennas.rst``)
+changed only the clock tree and route stages and share the placement of the
+flow at ffbd47e. t4 was made from the working tree of 6c9628f with the route
+stage's margins and bridge repair that it describes, and t5 sign-off's
+antenna miss is the one net that the antenna stage of 1041dcd then buffered.
+
+Until those runs, final-55-closing was the layout in ``build/layout``. Every scene meets timing
 there in the flow and at sign-off, the router leaves no violation, and the
 sign-off groups for electrical rules and antennas still fail, as its record
 tells.
