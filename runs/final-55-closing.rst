@@ -2,7 +2,7 @@ Closing layout at 55%
 =====================
 
 This is the closing run, ``make final`` at commit c5d1a78 on the current
-netlist (53,383 cells), which wrote ``final.odb``, ``final.def``, ``final.v``
+netlist (54,528 cells), which wrote ``final.odb``, ``final.def``, ``final.v``
 and ``final.gds`` in ``build/layout``. Placement and the clock tree are those
 of the run with free port nets. The route stage repairs antennas with every
 means the repair has, and once more with the 50% margin after the timing

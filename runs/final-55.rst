@@ -2,7 +2,7 @@ First routed layout at 55%
 ==========================
 
 This was the flow's first closing run, ``make final`` with every stage run
-anew at commit a4f104d, on the current netlist (53,383 cells). It ran in about
+anew at commit a4f104d, on the current netlist (54,528 cells). It ran in about
 four minutes on 8 threads and wrote ``final.odb``, ``final.def``, ``final.v``
 and ``final.gds`` in ``build/layout``.
 

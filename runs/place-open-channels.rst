@@ -1,7 +1,7 @@
 Placement with open macro channels
 ==================================
 
-This run placed the current netlist (53,383 cells, 702,037 um2 after the scan
+This run placed the current netlist (54,528 cells, 702,037 um2 after the scan
 swap) at 55% starting utilization, with the flow pinned to 8 threads
 (commit 1779c96). The die is 1197.84 x 3593.12 um and the central channel
 207.9 um. It was run twice from the same inputs, and both runs wrote the same

@@ -7,9 +7,9 @@ reason from a report, a review or a failing test, written in its commit.
 =====================================  ===========================================
 figure                                 value
 =====================================  ===========================================
-synthesized cells                      53,383 and 14 SRAMs (``make synth``)
-flops                                  12,739
-banned instances                       236, 0.44% of the cells (limit 2%)
+synthesized cells                      54,528 and 14 SRAMs (``make synth``)
+flops                                  13,498
+banned instances                       218, 0.40% of the cells (limit 2%)
 cell area after the scan swap          702,037 um2, taps included
 placeable core at 55%                  1.319 mm2 (the core less macros, halos and
                                        corridors)
@@ -17,6 +17,12 @@ outline                                1197.84 x 3593.12 um, 3:1, 4.304 mm2 die,
                                        core 1167.48 x 3582.24 um
 starting utilization                   54.9%
 =====================================  ===========================================
+
+An earlier version of this table gave 53,383 cells, 12,739 flops and 236
+banned instances, which are not the counts of the frozen netlist. ``make
+cells`` on the netlist that the frozen RTL synthesizes to gives the figures
+above, and every sign-off run gives the same 54,528 cells (``synth_cells``).
+The cell area and the outline were measured on that netlist and stand.
 
 The cell count is about 60% of the planned 90,000. With two lanes, the
 largest value of the sizing parameter, the units came out smaller than the

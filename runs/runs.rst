@@ -30,6 +30,7 @@ trunk-antennas t1         ffbd47e  final    +0.188    0         +0.147     0    
 trunk-antennas t3         6c9628f  final    +0.332    0         +0.155     0         0    4.182       54.9 / 64.2      antenna and clocks pass, electrical fail
 trunk-antennas t4         6c9628f  final    +0.780    0         +0.171     0         0    4.182       54.9 / 63.6      clocks pass, antenna and electrical fail
 trunk-antennas t5         9092278  antenna  +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      electrical and clocks pass, antenna fail
+signoff-full3             ecb08ba  final    +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      whole sign-off: SIGNOFF PASS
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -47,7 +48,9 @@ flow at ffbd47e. t4 was made from the working tree of 6c9628f with the route
 stage's margins and bridge repair that it describes, and t5 sign-off's
 antenna miss is the one net that the antenna stage of 1041dcd then buffered.
 
-Until those runs, final-55-closing was the layout in ``build/layout``. Every scene meets timing
+signoff-full3 is ``make signoff`` from a clean checkout, and its layout is
+the same as t5's after the antenna stage. Until those runs, final-55-closing
+was the layout in ``build/layout``. Every scene meets timing
 there in the flow and at sign-off, the router leaves no violation, and the
 sign-off groups for electrical rules and antennas still fail, as its record
 tells.

@@ -2,7 +2,7 @@ First whole sign-off
 ====================
 
 The first run of the whole sign-off judged the layout of run final-55 (commit
-a4f104d, 53,383 synthesized cells) with ``signoff run signoff/fse.toml -j 8``,
+a4f104d, 54,528 synthesized cells) with ``signoff run signoff/fse.toml -j 8``,
 both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. It took 33 minutes
 and ended in SIGNOFF FAIL with 19 checks passed.
 

@@ -3,7 +3,7 @@ Second whole sign-off
 
 This run judged the layout rebuilt after the first sign-off, with the scan
 tree's nets renamed, buffered scan outputs and wider antenna and slew
-margins (the flow of commit 9a49e68, 53,383 synthesized cells, die
+margins (the flow of commit 9a49e68, 54,528 synthesized cells, die
 1197.84 x 3593.12 um). It ran as
 ``signoff run signoff/fse.toml -j 8 --record`` on a copy of that layout, took
 35 minutes, and wrote ``runs/signoff.csv``. It ended in SIGNOFF FAIL with 26

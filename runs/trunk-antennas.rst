@@ -5,7 +5,7 @@ These four runs took the closing layout of ``final-55-closing`` to a layout on
 which sign-off's antenna, slew and port-skew checks pass. Each was judged by
 ``signoff run --only antenna,electrical,clocks,slack`` on a copy of its
 layout, and by ``make clock-report``. The placement is the same in all four
-(the flow at commit ffbd47e, 53,383 synthesized cells, die 1197.84 x
+(the flow at commit ffbd47e, 54,528 synthesized cells, die 1197.84 x
 3593.12 um), and t3 to t5 share one clock tree.
 
 Cause
