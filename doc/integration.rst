@@ -44,26 +44,37 @@ when you share the limit out between the levels.
 Clocks and resets
 -----------------
 
-``clk`` and ``ring_clk`` enter at the north edge. The ``clk`` tree has a
-latency of about 4.7 to 5.1 ns at ss (routed run final-55), which the port
-budgets already follow: every stream port is registered, and its 3.6 ns input
-and 4.1 ns output budgets count from the mean clock arrival at the port
-registers. The two clocks are asynchronous to each other. Each reset must be
+``clk`` and ``ring_clk`` enter at the north edge and run down a trunk in the
+central channel to the core's middle, where one tree for each clock starts.
+The ``clk`` tree has a latency of 5.9 to 6.2 ns at ss, 2.1 to 2.2 ns at ff
+(``make clock-report``, run signoff-full3), which the port budgets already
+follow: every stream port is registered, and its 3.6 ns input and 4.1 ns
+output budgets count from the mean clock arrival at the port registers. The two clocks are asynchronous to each other. Each reset must be
 held for at least 160 ns.
 
 Views
 -----
 
-========================  ===========================================
-view                      made by
-========================  ===========================================
-GDS                       ``make final``, ``build/layout/final.gds``
-DEF and database          ``make final``, ``build/layout/final.def``
-netlist                   ``make final``, ``build/layout/final.v``
-constraints               ``constraints/fse_func.sdc``,
-                          ``constraints/fse_shift.sdc``
-pin orders                ``flow/pins/*.pins``
-========================  ===========================================
+``make handoff`` writes the views into ``build/layout/handoff/`` and checks
+that they agree with each other and with the netlist's ports.
 
-The LEF abstract, the Liberty timing views and the SPEF of the hand-off are
-not built yet.
+===============================  ===========================================
+view                             file
+===============================  ===========================================
+GDS                              ``fse_top.gds``
+LEF abstract                     ``fse_top.lef``
+netlist                          ``fse_top.v``
+Liberty at ss, ff and tt         ``fse_top_ss_100C_1v60.lib`` and the like
+SPEF at ss, ff and tt            ``fse_top_ss_100C_1v60.spef`` and the like
+constraints                      ``fse_func.sdc``, ``fse_shift.sdc``
+pin orders                       ``flow/pins/*.pins``
+===============================  ===========================================
+
+Each Liberty view is written in a session of its own, with that corner's
+extraction, from the functional constraints without their driving cell. The
+views carry the functional mode's 5% derate and the SRAM's 10%, so your
+timing must not derate the block again. The timing models leave out the
+clock-crossing bounds and the hold false paths, whose paths lie inside the
+block, and there is no model of the shift mode. The LEF abstract blocks every
+layer over the die, and the supply pins are the met5 straps' ends on the west
+and east edges.
