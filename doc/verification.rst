@@ -100,4 +100,8 @@ floorplan                utilization, keep-outs, pins, macro grid offsets,      
                          chains and layers
 flow checks              constraints, placement, supplies, routing and slack    ``make check-flow``
                          against the pending list
+clock report             SRAM clock pins within 0.5 ns of the flops' mean at    ``make clock-report``
+                         ss, ff and tt; insertion delay and skew reported
+hand-off views           every view present, agreeing with the netlist's        ``make handoff``
+                         ports, the die and the corner order of its delays
 =======================  =====================================================  ===========================
