@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 
 include tools/make.mk
 include flow/flow.mk
+include eco/eco.mk
 include tools/poppy.mk
 
 SIGNOFF_OUT := build/signoff-runs
@@ -35,13 +36,14 @@ early: $(LAYOUT_DIR)/4_place.def
 ci:
 	bash scripts/ci.sh
 
-# Rebuild every stage, run the whole sign-off, then the project's own checks.
+# Rebuild every stage and the ECO, run the whole sign-off of each, then the project's own checks.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
-	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff && \
+	$(MAKE) eco && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff eco-cells && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Hold the last layout stage to the flow's checks, less what the pending list names

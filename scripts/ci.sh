@@ -43,6 +43,9 @@ step clock-report make clock-report
 step clock-report-bad make clock-report-bad
 step handoff make handoff
 step handoff-bad make handoff-bad
+step eco make eco
+step eco-cells make eco-cells
+step eco-cells-bad make eco-cells-bad
 step early make early
 
 echo "failed steps: ${failures[*]:-none}"

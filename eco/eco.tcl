@@ -1,0 +1,168 @@
+# Late kit ECO on the frozen routed layout
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow config.tcl]
+set frozen_dir [setting ECO_FROZEN_DIR $root_dir/build/layout]
+set kit_dir [setting ECO_KIT_DIR $root_dir/build/eco/kit]
+set_thread_count $threads
+file mkdir $report_dir
+
+# Read the updated kit's timing views at both corners
+set kit_lib(slow) $kit_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set kit_lib(fast) $kit_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set kit_rules(slow) $kit_dir/rules.openrcx.sky130A.max.calibre
+set kit_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $kit_lib($corner)
+  read_liberty -corner $corner $sram_lib
+}
+
+# Read the frozen layout and its constraints in both modes
+read_db $frozen_dir/final.odb
+set ::clock_tree_built 1
+set modes {func shift}
+foreach mode $modes {
+  read_sdc -mode $mode $mode_sdc($mode)
+}
+define_scene shift_slow -mode shift -liberty [list $kit_lib(slow) $sram_lib]
+define_scene shift_fast -mode shift -liberty [list $kit_lib(fast) $sram_lib]
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -cell_delay
+set_timing_derate -late [expr {1.0 + $ocv_derate}] -cell_delay
+set_timing_derate -early [expr {1.0 - $ocv_derate}] -net_delay
+set_timing_derate -late [expr {1.0 + $ocv_derate}] -net_delay
+set_timing_derate -early [expr {1.0 - $sram_derate}] -cell_delay [get_lib_cells */$sram_master]
+set_timing_derate -late [expr {1.0 + $sram_derate}] -cell_delay [get_lib_cells */$sram_master]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $kit_rules(slow)
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set frozen_count [llength [$block getInsts]]
+
+# Swap each banned drive-1 four-input gate for its drive-2 twin, which has the same pins
+set resized {}
+set split {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(sky130_fd_sc_hd__(nand4|nor4|and4|or4)(b|bb)?)_1$} $master -> family]} {
+    $inst swapMaster [$db findMaster ${family}_2]
+    lappend resized $inst
+  } elseif {[regexp {^sky130_fd_sc_hd__xnor3_(\d+)$} $master -> drive]} {
+    lappend split [list $inst $drive]
+  } elseif {[regexp {^sky130_fd_sc_hd__(xor3|mux4)_} $master]} {
+    error "eco: no swap for [$inst getName] ($master)"
+  }
+}
+
+# Split each three-input XNOR into an XOR2 and an XNOR2 on its place, since the family is banned
+set added {}
+set changed_nets {}
+foreach entry $split {
+  lassign $entry inst drive
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set pin_net {}
+  foreach pin {A B C X} {
+    set net [[$inst findITerm $pin] getNet]
+    dict set pin_net $pin $net
+    lappend changed_nets $net
+  }
+  set middle [odb::dbNet_create $block ${name}_ab]
+  set first [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__xor2_1] ${name}_xor]
+  set second [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__xnor2_$drive] ${name}_xnor]
+  odb::dbInst_destroy $inst
+  [$first findITerm A] connect [dict get $pin_net A]
+  [$first findITerm B] connect [dict get $pin_net B]
+  [$first findITerm X] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm B] connect [dict get $pin_net C]
+  [$second findITerm Y] connect [dict get $pin_net X]
+  foreach new [list $first $second] {
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    lappend added $new
+  }
+  lappend changed_nets $middle
+}
+global_connect
+puts "eco: [llength $resized] banned gates resized, [llength $split] split into two gates"
+
+# Find the nets of the resized gates, whose pins move with them
+foreach inst $resized {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed_nets $net
+    }
+  }
+}
+
+# Legalize the new and resized cells with every other cell locked in place
+remove_fillers
+set locked {}
+set moving [concat $resized $added]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the changed nets again
+global_route -start_incremental
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
+
+# Repair timing and limits under the raised capacitance, then the antennas of new wires.
+# Keep a capacitance margin, because an SRAM output came out 4% over its load limit at sign-off without one.
+set cap_margin 10
+repair_routed_timing -extract_args [list -ext_model_file $kit_rules(slow)] \
+  -design_args [list -slew_margin $routed_slew_margin -cap_margin $cap_margin] \
+  -setup_margin $setup_margin -hold_margin $hold_margin -skip_antennas
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+# Fill the rows and join the new cells to the grid
+filler_placement [concat $decap_masters $fill_masters]
+global_connect
+
+write_db $layout_dir/6_route.odb
+write_def $layout_dir/6_route.def
+
+# Extract each corner with the updated rules and time the layout
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file $kit_rules($corner)
+  write_spef $layout_dir/6_route_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/6_route_$corner.spef
+  read_spef -corner shift_$corner $layout_dir/6_route_$corner.spef
+}
+file delete $report_dir/eco_scenes.rpt
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 >> $report_dir/eco_scenes.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 3 >> $report_dir/eco_scenes.rpt
+}
+puts "eco: [llength [$block getInsts]] instances against $frozen_count frozen"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
