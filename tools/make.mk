@@ -8,7 +8,7 @@ SYNTH_DONT_USE ?=
 EQCHECK_DIR := build/eqcheck
 CELLS_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: synth eqcheck eqcheck-layout cells synth-settings
+.PHONY: synth eqcheck eqcheck-layout cells synth-settings eco-synth
 
 synth: $(SYNTH_NETLIST)
 
@@ -23,6 +23,20 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcard rtl/*.sv
 	rm -f $@
 	bash -f -o pipefail -c 'gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_DONT_USE) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 	python3 scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cell_counts.txt
+
+# Synthesize the frozen RTL without the late kit's banned cells, as the reference of the ECO's equivalence
+ECO_SYNTH_DIR := build/eco/synth
+ECO_BANNED := sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_* sky130_fd_sc_hd__mux4_* \
+  sky130_fd_sc_hd__nand4_1 sky130_fd_sc_hd__nand4b_1 sky130_fd_sc_hd__nand4bb_1 \
+  sky130_fd_sc_hd__nor4_1 sky130_fd_sc_hd__nor4b_1 sky130_fd_sc_hd__nor4bb_1 \
+  sky130_fd_sc_hd__and4_1 sky130_fd_sc_hd__and4b_1 sky130_fd_sc_hd__and4bb_1 \
+  sky130_fd_sc_hd__or4_1 sky130_fd_sc_hd__or4b_1 sky130_fd_sc_hd__or4bb_1
+eco-synth: $(ECO_SYNTH_DIR)/fse_top.v
+$(ECO_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcard rtl/*.sv)
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -f $@
+	bash -f -o pipefail -c 'gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(ECO_BANNED) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
+	python3 scripts/count_cells.py --freeze --limit 0 $@ | tee $(ECO_SYNTH_DIR)/cell_counts.txt
 
 # Prove the netlist against the RTL from the real build folder, since eqcheck refuses paths through links
 eqcheck: $(SYNTH_NETLIST)
