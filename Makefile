@@ -42,7 +42,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
-	$(MAKE) eco && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff eco-cells && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 

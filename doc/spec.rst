@@ -477,3 +477,17 @@ frozen routed database, which leaves at least 95% of the frozen standard cells
 unmoved. Every synthesis and layout records its count of banned instances,
 which must be at most 2% of the cells at RTL freeze. If the count is over
 that, the mux4 family goes on the synthesis don't-use list first.
+
+``make kit`` derives the updated kit into ``build/eco/kit/``: each corner's
+Liberty without the banned cells, and the technology LEF and each corner's
+extraction rules with the raised capacitance. ``make eco`` runs the ECO on the
+frozen layout in ``build/layout/`` and writes its views to ``build/eco/``. It
+swaps each banned drive-1 four-input gate for its drive-2 twin, which has the
+same pins, and splits each ``xnor3`` into an ``xor2`` and an ``xnor2`` on its
+place. These cells are legalized with every other cell locked, their nets are
+routed again, and timing, slew and load are repaired on the updated
+extraction rules. The flow's antenna and final stages then run on the ECO's
+layout. ``make signoff-eco`` judges it on the updated kit against the frozen
+layout (``signoff/fse_eco.toml``), and ``make eco-cells`` fails if a banned
+cell is left.
+

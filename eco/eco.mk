@@ -51,5 +51,5 @@ eco-cells-bad: $(call stage_db,final)
 	else echo "eco-cells-bad: the count failed on the frozen layout as it must"; fi
 
 # Judge the ECO on the updated kit against the frozen layout
-signoff-eco: eco
+signoff-eco: eco eco-synth
 	signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco

@@ -60,6 +60,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Upsize the small buffers that drive long nets of the scan control trees. Case analysis holds these
+# nets still, so the repairs never see their slew, which sign-off judges and which the raised
+# capacitance took to the limit.
+set control_span 250.0
+set control_resized 0
+set dbu [$block getDefUnits]
+set nets [list [$block findNet scan_mode] [$block findNet scan_en]]
+set seen {}
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[lsearch -exact $seen $net] >= 0} {
+    continue
+  }
+  lappend seen $net
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {[regexp {__(clk)?buf_\d+$} [[[$pin getInst] getMaster] getName]]} {
+      foreach output [[$pin getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2} {
+    continue
+  }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$span > $control_span && [regexp {^(sky130_fd_sc_hd__(clk)?buf)_(1|2)$} [[$driver getMaster] getName] -> family]} {
+    $driver swapMaster [$db findMaster ${family}_4]
+    lappend resized $driver
+    incr control_resized
+  }
+}
+
 # Split each three-input XNOR into an XOR2 and an XNOR2 on its place, since the family is banned
 set added {}
 set changed_nets {}
@@ -91,7 +134,7 @@ foreach entry $split {
   lappend changed_nets $middle
 }
 global_connect
-puts "eco: [llength $resized] banned gates resized, [llength $split] split into two gates"
+puts "eco: [expr {[llength $resized] - $control_resized}] banned gates resized, [llength $split] split into two gates, $control_resized scan control buffers upsized"
 
 # Find the nets of the resized gates, whose pins move with them
 foreach inst $resized {

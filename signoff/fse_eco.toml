@@ -6,7 +6,7 @@ patience = 3
 [vars]
 layout = "build/eco"
 frozen = "build/layout"
-synth = "build/synth"
+synth = "build/eco/synth"
 kit = "build/eco/kit"
 
 [files]
