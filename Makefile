@@ -43,7 +43,7 @@ signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff eco-cells && \
+	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff eco-cells eco-handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Hold the last layout stage to the flow's checks, less what the pending list names

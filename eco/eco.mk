@@ -6,7 +6,7 @@ eco_kit := $(ECO_KIT_DIR)/banned.txt
 eco_logs := $(ECO_DIR)/logs
 eco_run = LAYOUT_DIR=$(ECO_DIR) ECO_FROZEN_DIR=$(LAYOUT_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) $(call layout_run,$(eco_logs)/$(1).log,$(2))
 
-.PHONY: kit eco eco-cells eco-cells-bad signoff-eco
+.PHONY: kit eco eco-cells eco-cells-bad eco-handoff signoff-eco
 
 $(foreach file,eco/derive_kit.py eco/eco.tcl $(LAYOUT_DIR)/final.odb,$(eval $(call stamp_rule,$(file))))
 
@@ -49,6 +49,19 @@ eco-cells-bad: $(call stage_db,final)
 	@if python3 scripts/count_cells.py --freeze --limit 0 $(LAYOUT_DIR)/final.def > /dev/null; \
 	then echo "eco-cells-bad: the count passed the frozen layout's banned cells"; exit 1; \
 	else echo "eco-cells-bad: the count failed on the frozen layout as it must"; fi
+
+# Write the ECO's views for chip integration on the updated kit, and check them
+eco_handoff_dir := $(ECO_DIR)/handoff
+eco-handoff: $(ECO_DIR)/final.gds
+	@mkdir -p $(eco_handoff_dir)/logs
+	for corner in ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80; do \
+	  LAYOUT_DIR=$(ECO_DIR) HANDOFF_DIR=$(eco_handoff_dir) HANDOFF_KIT_DIR=$(ECO_KIT_DIR) HANDOFF_CORNER=$$corner \
+	    $(call layout_run,$(eco_handoff_dir)/logs/$$corner.log,flow/handoff.tcl) || exit 1; \
+	done
+	cp $(ECO_DIR)/final.gds $(eco_handoff_dir)/fse_top.gds
+	cp $(ECO_DIR)/final.v $(eco_handoff_dir)/fse_top.v
+	cp constraints/fse_func.sdc constraints/fse_shift.sdc $(eco_handoff_dir)/
+	python3 scripts/check_handoff.py --handoff $(eco_handoff_dir) --layout-dir $(ECO_DIR)
 
 # Judge the ECO on the updated kit against the frozen layout
 signoff-eco: eco eco-synth

@@ -16,6 +16,14 @@ array set corner_rules [list \
   ff_n40C_1v95 $rc_rules(fast) \
   tt_025C_1v80 $rc_dir/rules.openrcx.sky130A.nom.calibre \
 ]
+# Take the cells' views and the extraction rules from an updated kit where one is given
+set kit_dir [setting HANDOFF_KIT_DIR ""]
+if {$kit_dir ne ""} {
+  foreach {name rules} {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} {
+    set corner_lib($name) $kit_dir/sky130_fd_sc_hd__$name.lib
+    set corner_rules($name) $kit_dir/rules.openrcx.sky130A.$rules.calibre
+  }
+}
 if {![info exists corner_lib($corner)]} {
   error "handoff: HANDOFF_CORNER must be one of [lsort [array names corner_lib]], not '$corner'"
 }

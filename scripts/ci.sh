@@ -46,6 +46,7 @@ step handoff-bad make handoff-bad
 step eco make eco
 step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
+step eco-handoff make eco-handoff
 step early make early
 
 echo "failed steps: ${failures[*]:-none}"
