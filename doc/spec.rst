@@ -488,6 +488,8 @@ place. These cells are legalized with every other cell locked, their nets are
 routed again, and timing, slew and load are repaired on the updated
 extraction rules. The flow's antenna and final stages then run on the ECO's
 layout. ``make signoff-eco`` judges it on the updated kit against the frozen
-layout (``signoff/fse_eco.toml``), and ``make eco-cells`` fails if a banned
-cell is left.
+layout (``signoff/fse_eco.toml``), against the frozen RTL synthesized without
+the banned cells (``make eco-synth``). ``make eco-cells`` fails if a banned
+cell is left, and ``make eco-handoff`` writes the ECO's hand-off views on the
+updated kit.
 

@@ -31,6 +31,7 @@ trunk-antennas t3         6c9628f  final    +0.332    0         +0.155     0    
 trunk-antennas t4         6c9628f  final    +0.780    0         +0.171     0         0    4.182       54.9 / 63.6      clocks pass, antenna and electrical fail
 trunk-antennas t5         9092278  antenna  +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      electrical and clocks pass, antenna fail
 signoff-full3             ecb08ba  final    +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      whole sign-off: SIGNOFF PASS
+eco-kit-update            4ad0518  eco      +0.198    0         +0.177     0         0    4.182       54.9 / 63.9      whole ECO sign-off: SIGNOFF PASS
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -48,7 +49,9 @@ flow at ffbd47e. t4 was made from the working tree of 6c9628f with the route
 stage's margins and bridge repair that it describes, and t5 sign-off's
 antenna miss is the one net that the antenna stage of 1041dcd then buffered.
 
-signoff-full3 is ``make signoff`` from a clean checkout, and its layout is
+eco-kit-update is the late kit's ECO on the layout of signoff-full3, with
+the flow's slacks taken on the updated kit's rules. signoff-full3 is ``make
+signoff`` from a clean checkout, and its layout is
 the same as t5's after the antenna stage. Until those runs, final-55-closing
 was the layout in ``build/layout``. Every scene meets timing
 there in the flow and at sign-off, the router leaves no violation, and the
