@@ -8,7 +8,7 @@ SYNTH_DONT_USE ?=
 EQCHECK_DIR := build/eqcheck
 CELLS_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: synth eqcheck eqcheck-layout cells synth-settings eco-synth
+.PHONY: synth equiv equiv-layout cells synth-settings eco-synth
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,7 +39,7 @@ $(ECO_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcar
 	python3 scripts/count_cells.py --freeze --limit 0 $@ | tee $(ECO_SYNTH_DIR)/cell_counts.txt
 
 # Prove the netlist against the RTL from the real build folder, since eqcheck refuses paths through links
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	mkdir -p $(EQCHECK_DIR)
 	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse.yaml > $(EQCHECK_DIR)/fse.yaml
 	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse.yaml
@@ -48,7 +48,7 @@ eqcheck: $(SYNTH_NETLIST)
 # Prove a layout netlist with its scan chains against the RTL, in functional mode
 EQCHECK_NETLIST ?= build/layout/final.v
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
-eqcheck-layout: $(EQCHECK_NETLIST)
+equiv-layout: $(EQCHECK_NETLIST)
 	mkdir -p $(EQCHECK_DIR)/layout
 	gatesyn ref --top fse_top --lib $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --remove-port scan_out -f $(SYNTH_LIST) -o $(EQCHECK_DIR)/layout/ref.v
 
@@ -62,3 +62,6 @@ eqcheck-layout: $(EQCHECK_NETLIST)
 
 cells: $(CELLS_INPUT)
 	python3 scripts/count_cells.py $(if $(FREEZE),--freeze) $(CELLS_INPUT)
+
+# Simulator command lines
+include tools/sim.mk
