@@ -4,10 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 export TMPDIR := /tmp
 
-include tools/make.mk
 include flow/flow.mk
 include eco/eco.mk
-include tools/poppy.mk
+include tools/make.mk
 
 SIGNOFF_OUT := build/signoff-runs
 

@@ -4,7 +4,7 @@ First full-size synthesis
 This run is the first synthesis of the whole RTL (commit 7d37e94) at the slow
 corner, ss_100C_1v60, with the functional constraints. It took 19 s on 8
 threads. The netlist was proved equal to the RTL in 18 s. Both runs are started
-by ``make synth`` and ``make eqcheck`` (see ``tools/README.rst``).
+by ``make synth`` and ``make equiv`` (see ``tools/README.rst``).
 
 Cell counts
 -----------

@@ -30,7 +30,7 @@ step synth make synth
 step reset-x-synth make reset-x-synth
 step cells make cells
 step cells-bad bash -c '! python3 scripts/count_cells.py --freeze tests/cases/banned_cells.v'
-step eqcheck make eqcheck
+step equiv make equiv
 step route make route
 step flow-checks make check-flow
 step flow-checks-bad make check-flow-bad
