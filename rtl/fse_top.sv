@@ -42,6 +42,11 @@ module fse_top #(
   output logic [8:0]  scan_out
 );
 
+  // Refuse every lane count but two, the only one that is built and verified
+  if (LANES != 2) begin : g_lanes_check
+    $fatal(1, "fse_top: LANES = %0d is not supported, only LANES = 2 is built and verified", LANES);
+  end
+
   localparam logic [1:0] KindAlignment = 2'd0;
   localparam logic [1:0] KindSmoothing = 2'd1;
   localparam logic [1:0] KindBlending = 2'd2;
