@@ -282,9 +282,12 @@ Units and pipeline
 ------------------
 
 Every pass moves two pixels per clock in two pixel lanes. ``LANES`` is the
-sizing parameter of ``fse_top``. The design is built and verified with two
-lanes. One lane would take twice the cycles, with the streams accepting a beat
-every second cycle.
+sizing parameter of ``fse_top``, and two lanes is the only built and verified
+configuration: ``fse_top`` stops elaboration with an error for any other value.
+One lane would take twice the cycles and save no die area, because the two
+SRAM columns set the outline and the cells only fill the channels between
+them. With two lanes the design synthesizes to about 55,000 cells, the planned
+size, and the limits allow at most twice that.
 
 =================  =============================================  =================
 unit               function                                       SRAMs
