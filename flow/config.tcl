@@ -139,6 +139,9 @@ set place_density [setting LAYOUT_DENSITY 0.62]
 set place_seed 1
 set place_routability [setting LAYOUT_ROUTABILITY 0]
 set read_fence_rows 4
+set reset_synchronizers {u_core_reset_sync u_ring_reset_sync}
+set reset_tree_fanouts {12 4 2}
+set reset_tree_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set slew_margin 20
 set tie_padding 1
 

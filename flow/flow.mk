@@ -34,10 +34,10 @@ views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)
   $(LAYOUT_DIR)/views/sky130_fd_sc_hd.lef
 stage_db = $(LAYOUT_DIR)/$(1).odb
 
-floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_FUNC) $(views)
+floorplan_inputs := $(flow_common) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/buffer_tree.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_FUNC) $(views)
 pins_inputs := $(flow_common) flow/pins.tcl $(wildcard flow/pins/*.pins) $(LAYOUT_SDC_FUNC) $(call stage_db,1_floorplan)
 pdn_inputs := $(flow_common) flow/pdn.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,2_pins)
-place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,3_pdn)
+place_inputs := $(flow_common) flow/place.tcl flow/scan.tcl flow/buffer_tree.tcl flow/reset_tree.tcl $(LAYOUT_SDC_FUNC) $(call stage_db,3_pdn)
 cts_inputs := $(flow_common) flow/cts.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,4_place)
 route_inputs := $(flow_common) flow/route.tcl $(LAYOUT_SDC_FUNC) $(LAYOUT_SDC_SHIFT) $(call stage_db,5_cts)
 antenna_list := $(LAYOUT_DIR)/reports/antenna_6_route.txt

@@ -1,5 +1,7 @@
 # Scan swap and stitch
 
+source [file join [file dirname [file normalize [info script]]] buffer_tree.tcl]
+
 proc scan_kind {master_name} {
   if {![regexp {__([a-z]+)_(\d+)$} $master_name -> kind drive]} {
     return ""
@@ -177,74 +179,9 @@ proc scan_order {flops} {
   return $ordered
 }
 
-# Connect an instance pin to a new or given net
-proc scan_connect {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
-# Buffer a test control as a tree, splitting the loads by location
-proc scan_buffer_tree {loads prefix level} {
-  global scan_enable_fanout scan_enable_buffer
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $scan_enable_buffer]
-  if {[llength $loads] <= $scan_enable_fanout} {
-    return [list $loads]
-  }
-  set groups [list $loads]
-  set done {}
-  while {[llength $groups] > 0} {
-    set group [lindex $groups 0]
-    set groups [lrange $groups 1 end]
-    if {[llength $group] <= $scan_enable_fanout} {
-      lappend done $group
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach load $group {
-      lappend xs [lindex $load 1]
-      lappend ys [lindex $load 2]
-    }
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x > $span_y ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $group]
-    set half [expr {[llength $sorted] / 2}]
-    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-  }
-  set drivers {}
-  set index 0
-  foreach group $done {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set name "${prefix}_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    # Name the net apart from its buffer, since netlist readers refuse a cell and a net of one name
-    set net [odb::dbNet_create $block ${name}_net]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    scan_connect [$buffer findITerm X] $net
-    foreach load $group {
-      scan_connect [lindex $load 0] $net
-    }
-    lappend drivers [list [$buffer findITerm A] $x $y]
-    incr index
-  }
-  return [scan_buffer_tree $drivers $prefix [expr {$level + 1}]]
-}
-
 # Stitch the chains by location after the first global placement
 proc scan_stitch {} {
-  global scan_clock_chains scan_ring_chains scan_chain_limit scan_enable_buffer report_dir
+  global scan_clock_chains scan_ring_chains scan_chain_limit scan_enable_fanout scan_enable_buffer report_dir
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -315,7 +252,7 @@ proc scan_stitch {} {
     }
     set previous $in_net
     foreach flop $members {
-      scan_connect [$flop findITerm SCD] $previous
+      connect_pin [$flop findITerm SCD] $previous
       set q [$flop findITerm Q]
       if {[$q getNet] eq "NULL"} {
         $q connect [odb::dbNet_create $block "[$flop getName]_scan_q"]
@@ -344,7 +281,7 @@ proc scan_stitch {} {
       }
     }
     if {$gate ne ""} {
-      scan_connect [$gate findITerm $gate_input] $previous
+      connect_pin [$gate findITerm $gate_input] $previous
     } else {
       if {$old ne "NULL"} {
         $out_port disconnect
@@ -369,17 +306,17 @@ proc scan_stitch {} {
       lassign [[lindex $members end] getLocation] x y
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
-      scan_connect [$gate findITerm A] $previous
-      scan_connect [$gate findITerm B] $mode_net
+      connect_pin [$gate findITerm A] $previous
+      connect_pin [$gate findITerm B] $mode_net
 
       # Drive the port through a buffer, as every other output port is
       set gated_net [odb::dbNet_create $block "scan_out_gated_$bit"]
-      scan_connect [$gate findITerm X] $gated_net
+      connect_pin [$gate findITerm X] $gated_net
       set port_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$bit"]
       $port_buffer setLocation $x $y
       $port_buffer setPlacementStatus PLACED
-      scan_connect [$port_buffer findITerm A] $gated_net
-      scan_connect [$port_buffer findITerm X] $out_net
+      connect_pin [$port_buffer findITerm A] $gated_net
+      connect_pin [$port_buffer findITerm X] $out_net
     }
 
     puts $report "chain $bit $domain $length [[lindex $members 0] getName] [[lindex $members end] getName]"
@@ -409,7 +346,7 @@ proc scan_stitch {} {
         lappend loads [list $iterm $x $y]
       }
     }
-    set top_loads [lindex [scan_buffer_tree $loads $prefix 0] 0]
+    set top_loads [buffer_tree $loads $prefix $scan_enable_fanout $scan_enable_buffer]
     set root [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] ${prefix}_root]
     set root_net [odb::dbNet_create $block ${prefix}_root_net]
     set sum_x 0
@@ -420,10 +357,10 @@ proc scan_stitch {} {
     }
     $root setLocation [expr {$sum_x / [llength $top_loads]}] [expr {$sum_y / [llength $top_loads]}]
     $root setPlacementStatus PLACED
-    scan_connect [$root findITerm A] $port_net
-    scan_connect [$root findITerm X] $root_net
+    connect_pin [$root findITerm A] $port_net
+    connect_pin [$root findITerm X] $root_net
     foreach load $top_loads {
-      scan_connect [lindex $load 0] $root_net
+      connect_pin [lindex $load 0] $root_net
     }
     puts "scan: $port_name drives [llength $top_loads] loads or tree buffers through one root buffer"
   }
