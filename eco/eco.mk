@@ -6,7 +6,7 @@ eco_kit := $(ECO_KIT_DIR)/banned.txt
 eco_logs := $(ECO_DIR)/logs
 eco_run = LAYOUT_DIR=$(ECO_DIR) ECO_FROZEN_DIR=$(LAYOUT_DIR) ECO_KIT_DIR=$(ECO_KIT_DIR) $(call layout_run,$(eco_logs)/$(1).log,$(2))
 
-.PHONY: kit eco eco-cells eco-cells-bad eco-handoff signoff-eco
+.PHONY: kit eco eco-cells eco-cells-bad eco-handoff eco-clock-report signoff-eco
 
 $(foreach file,eco/derive_kit.py eco/eco.tcl $(LAYOUT_DIR)/final.odb,$(eval $(call stamp_rule,$(file))))
 
@@ -62,6 +62,10 @@ eco-handoff: $(ECO_DIR)/final.gds
 	cp $(ECO_DIR)/final.v $(eco_handoff_dir)/fse_top.v
 	cp constraints/fse_func.sdc constraints/fse_shift.sdc $(eco_handoff_dir)/
 	python3 scripts/check_handoff.py --handoff $(eco_handoff_dir) --layout-dir $(ECO_DIR)
+
+# Measure the ECO layout's clock trees on the updated kit at every corner
+eco-clock-report: $(ECO_DIR)/final.odb
+	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(ECO_DIR) --kit-dir $(ECO_KIT_DIR) --out $(ECO_DIR)/clock_report
 
 # Judge the ECO on the updated kit against the frozen layout
 signoff-eco: eco eco-synth

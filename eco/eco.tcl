@@ -173,6 +173,30 @@ foreach net [lsort -unique $changed_nets] {
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
 
+# Write the worst setup paths of each mode at ss and the worst hold paths at ff
+proc write_paths {name} {
+  set fields {slew cap input_pins}
+  foreach {kind delay scenes} {setup max {slow shift_slow} hold min {fast shift_fast}} {
+    set file $::report_dir/eco_${name}_$kind.rpt
+    file delete $file
+    foreach scene $scenes {
+      report_checks -path_delay $delay -scenes $scene -group_path_count 5 -format full_clock_expanded -fields $fields -digits 3 >> $file
+    }
+  }
+}
+
+# Time the swapped layout on the updated rules before the repair, and keep its worst paths
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file $kit_rules($corner)
+  write_spef $layout_dir/eco_before_repair_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/eco_before_repair_$corner.spef
+  read_spef -corner shift_$corner $layout_dir/eco_before_repair_$corner.spef
+  file delete $layout_dir/eco_before_repair_$corner.spef
+}
+write_paths before_repair
+
 # Repair timing and limits under the raised capacitance, then the antennas of new wires.
 # Keep a capacitance margin, because an SRAM output came out 4% over its load limit at sign-off without one.
 set cap_margin 10
@@ -199,6 +223,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $layout_dir/6_route_$corner.spef
   read_spef -corner shift_$corner $layout_dir/6_route_$corner.spef
 }
+write_paths final
 file delete $report_dir/eco_scenes.rpt
 foreach scene {slow fast shift_slow shift_fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 3 >> $report_dir/eco_scenes.rpt

@@ -31,8 +31,14 @@ class Unmeasured(Exception):
 def corner_files(args, corner):
     kit = Path(os.environ["PDK_ROOT"]) / "sky130A"
     library, rules = CORNERS[corner]
+    liberty = kit / "libs.ref/sky130_fd_sc_hd/lib" / f"sky130_fd_sc_hd__{library}.lib"
+    rules_file = kit / "libs.tech/openlane" / f"rules.openrcx.sky130A.{rules}.calibre"
+    # Take the cells' views and the extraction rules from an updated kit where one is given
+    if args.kit_dir:
+        liberty = args.kit_dir / f"sky130_fd_sc_hd__{library}.lib"
+        rules_file = args.kit_dir / f"rules.openrcx.sky130A.{rules}.calibre"
     files = {
-        "CLOCK_REPORT_LIBERTY": kit / "libs.ref/sky130_fd_sc_hd/lib" / f"sky130_fd_sc_hd__{library}.lib",
+        "CLOCK_REPORT_LIBERTY": liberty,
         "CLOCK_REPORT_SRAM_LIBERTY": args.layout_dir / "views" / f"{SRAM_MASTER}.lib",
         "CLOCK_REPORT_SDC": args.sdc,
     }
@@ -40,7 +46,7 @@ def corner_files(args, corner):
         files["CLOCK_REPORT_NETLIST"] = args.netlist
     else:
         files["CLOCK_REPORT_DB"] = args.db or args.layout_dir / "final.odb"
-        files["CLOCK_REPORT_RULES"] = kit / "libs.tech/openlane" / f"rules.openrcx.sky130A.{rules}.calibre"
+        files["CLOCK_REPORT_RULES"] = rules_file
     return files
 
 
@@ -185,6 +191,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/clock_report"))
     parser.add_argument("--layout-dir", type=Path, default=Path(os.environ.get("LAYOUT_DIR") or "build/layout"))
     parser.add_argument("--db", type=Path, help="routed database, default final.odb of the layout folder")
+    parser.add_argument("--kit-dir", type=Path, help="folder of an updated kit's Liberty and extraction rules, default the installed kit")
     parser.add_argument("--netlist", type=Path, help="netlist timed without parasitics instead of a database")
     parser.add_argument("--top")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/fse_func.sdc"))
@@ -209,6 +216,8 @@ def main():
             print(f"clock_report: missing {path}")
         return UNMEASURED
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.kit_dir:
+        print(f"clock_report: cells and extraction rules of {args.kit_dir}", flush=True)
 
     # Time one corner per session, since corners in one session mix their clock latencies
     failures = []
