@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=n1",
+      "+test=n1 +backpressure",
       "+test=n32",
       "+test=lead",
       "+test=ring",

@@ -12,8 +12,7 @@ and handshake against the interface specification.
 Testbench runs
 --------------
 
-The sign-off command runs the twelve runs in Verilator (``make bench``). They
-take about 20 s together.
+The sign-off command runs the twelve runs in Verilator (``make bench``).
 
 ==========================  ==================================================================
 run                         what it covers
@@ -23,7 +22,12 @@ run                         what it covers
                             stream that paces each pass, summed over the passes) and fails
                             below 1950
 ``stalls``                  random gaps on every input and back-pressure on every output
-``n1``, ``n32``             N = 1 and N = 32 on short stripes
+``n1``                      N = 1 on a short stripe, then with ``+backpressure`` N = 1 at
+                            the largest step over 40 rows, with the sources always valid and
+                            both sinks ready 17 cycles in 18. Bubbles are judged in the
+                            alignment and smoothing passes, and the blending pass is checked
+                            for its data only.
+``n32``                     N = 32 on a short stripe
 ``lead``                    f = 4095 over 160 rows, with the DMA holding the frame to exactly
                             the lead L(j)
 ``ring``                    every register, pass-through, other nodes, unmapped addresses,
@@ -41,38 +45,82 @@ run                         what it covers
 ``framing``                 misplaced and missing ``tlast`` on both inputs
 ==========================  ==================================================================
 
+The sign-off command takes at most twelve runs, so the back-pressure case
+follows the N = 1 case in one run. ``+test=backpressure`` runs it alone.
+
+Bubbles under back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the sources always valid, an output stream may pause only while the
+engine waits for input. The back-pressure case therefore runs each pass
+that a single stream paces twice: alignment with k = 0 (the frame) and
+smoothing (the map). With the sinks always ready the pacing stream moves
+every cycle, and the testbench notes for each output beat how many pacing
+beats had been taken when it appeared and how many cycles had passed since
+the last of them. With the sinks on the pattern, a ready cycle after the
+first beat of the pass that finds no beat is a bubble, and fails the run,
+once the pacing stream has reached that count and its last beat is at least
+that old. Every unit moves a beat per clock behind its skid buffer, so a beat
+whose input is in by then must be at the port.
+
+Passes that read both inputs are not judged. The DMA holds the frame to the
+lead over the map, so beat counts of the frame no longer measure time there.
+
+At the largest step 16 output pairs need 17 source words, so a pass paced by
+the frame yields at most 16 beats in 17 cycles. The sinks take 17 in 18,
+which is just faster. The engine runs short of input after every row that
+needs two new source rows, and the stalls drift through every phase of the
+resampler's gaps. With the mutant that makes the map update hold a beat one
+cycle longer under back-pressure applied by hand to a copy of the RTL, the
+case fails with two bubbles in the alignment pass.
+
 Results
 -------
 
-The figures below come from the sign-off command's bench, coverage and
-mutant groups on the RTL and testbench of commit d5c264b.
+The figures below come from the sign-off command's design, bench, coverage
+and mutant groups (run ``bench-main``) on the RTL of commit fa5cd21 with the
+back-pressure case in the ``n1`` run.
 
 =====================================  ==========  ==========================
 figure                                 bar         measured
 =====================================  ==========  ==========================
 pixels per 1000 cycles (workload)      1950        2000.0
+simulation time of the twelve runs     40 s        4.8 s
 line coverage                          90%         99.6% (1491 of 1497)
 branch coverage                        90%         99.0% (601 of 607)
 mutants caught, all modules            26 of 30    28 of 30
-mutants caught, control logic          14 of 20    18 of 20
+mutants caught, control logic          14 of 20    19 of 20
 =====================================  ==========  ==========================
 
 Known survivors and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants survive. Each was reproduced by hand and its port traces were
-compared cycle by cycle with the unchanged design over all twelve runs.
+Three mutants survive, and no run can fail them. Each was reproduced by
+hand on a copy of the RTL. The sign-off command's proofs of the first and the
+last do not finish within their time limit.
 
-* ``fse_focus`` keeps ``active`` high after its pass. Nothing changes at the
-  ports, because the resampler has no beat left to offer and the next pass
-  start sets the flag anyway.
-* The clock of ``u_gate_focus`` inverted. The aligned stream moves half a
-  cycle earlier with the same beats and order, and the specification fixes no
-  latency. Static timing, not simulation, covers this.
-* ``fse_smooth`` pops its input skid buffer outside the row state, where the
-  buffer is always empty.
-* ``fse_mapupd`` holds a beat one cycle longer under back-pressure. Data and
-  order are unchanged.
+* ``fse_focus`` keeps ``active`` high after its pass. The flag only admits
+  the aligned stream, and once the last score has left, the resampler has
+  sent all R rows, so no beat is offered until the next pass start sets the
+  flag anyway. In other passes the unit's clock is stopped and the aligned
+  stream, where there is one, goes to the blending unit. A probe in a copy of
+  the testbench saw no aligned beat offered to the idle unit in any of the
+  twelve runs. The clock gate's enable comes from ``fse_ctrl``, not from this
+  flag, so a check on the gates would not see it either, and the sign-off
+  command keeps the testbench from reaching inside the design.
+* The clock of ``u_gate_focus`` inverted. In zero-delay simulation the focus
+  unit and its SRAMs then run on the falling edge of ``clk``. Each stream
+  into and out of the unit ends in a skid buffer whose registered ready falls
+  only after it has taken a beat, so both sides still agree on every
+  transfer, and the scores reach the map update a cycle sooner. Port traces
+  of ``n1``, ``stalls`` and ``backpressure`` hold the same beats in the same
+  order as the unchanged design at other times. The specification fixes no
+  latency, so static timing, not simulation, covers this.
+* ``fse_smooth`` pops its input skid buffer outside the row state. The unit
+  takes exactly R rows into the skid and the row state takes exactly R rows
+  out, so the skid is empty in every other state, and popping an empty skid
+  changes nothing. A probe saw the skid hold no beat outside the row state in
+  any of the twelve runs.
 
 Three branches are not reached by the cases: saturation of a blending sum at
 2047, saturation of a composite pixel at 255, and an input runner-up above

@@ -246,6 +246,19 @@ def case_framing():
     }
 
 
+def case_backpressure():
+    N, R = 1, 40
+    geometry = [(0x00000, 0x1FFFF, 4095, 4095)]
+    rows = exact_rows(R, geometry)
+    return {
+        "about": "Largest step in both directions on one slice, for the run with a fixed ready pattern. "
+                 "Every sixteenth output row waits for two new source rows, so the engine runs short of "
+                 "frame beats there.",
+        "N": N, "R": R, "range": RANGE_FALLING, "geometry": geometry, "rows": rows,
+        "seed": 909, "passes": full_passes(N, R, model.range_word(RANGE_FALLING), geometry, rows),
+    }
+
+
 def edge_word(random, luma, index, conf):
     if conf == 0 and random.randint(0, 2):
         best = random.randint(0, 768)
@@ -313,6 +326,7 @@ CASES = {
     "lead": case_lead,
     "depth_edge": case_depth_edge,
     "framing": case_framing,
+    "backpressure": case_backpressure,
 }
 
 
