@@ -70,7 +70,7 @@ floorplan: $(call stage_db,3_pdn)
 place: $(call stage_db,4_place)
 cts: $(call stage_db,5_cts)
 route: $(call stage_db,6_route)
-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/layout.png
+final: $(LAYOUT_DIR)/final.gds $(layout_pictures) $(LAYOUT_DIR)/reports/units_place.png
 
 # List the gate pins that the open antenna check finds over the rules on the routed layout
 $(antenna_list): $(call stamp,$(call stage_db,6_route)) $(call stamp,flow/antenna_list.tcl) $(call stamp,flow/config.tcl)
@@ -90,9 +90,19 @@ $(LAYOUT_DIR)/final.gds: $(call stage_db,final) flow/gds.py
 	  --gds $(kit_dir)/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 	  --out $@
 
-# Draw the layout picture
-$(LAYOUT_DIR)/reports/layout.png: $(call stage_db,final) flow/picture.tcl
+# Draw the layout pictures: the small one for the README, the whole die and two crops
+layout_pictures := $(addprefix $(LAYOUT_DIR)/reports/,layout.png layout_die.png layout_north.png layout_row.png)
+$(layout_pictures) &: $(call stage_db,final) flow/picture.tcl flow/config.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 -log $(layout_logs)/picture.log flow/picture.tcl
+
+# Draw the placed cells coloured by unit
+$(LAYOUT_DIR)/reports/units_place.png: $(call stage_db,4_place) scripts/unit_picture.py $(views)
+	@mkdir -p $(@D)
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/4_place.def \
+	  --lef $(LAYOUT_DIR)/views/sky130_fd_sc_hd.lef \
+	  --lef $(kit_dir)/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
+	  --lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --out $@
 
 # Hold the layout to the floorplan and scan targets
 check-floorplan: $(call stage_db,4_place)
