@@ -163,7 +163,8 @@ set setup_margin 0.0
 set antenna_margin 20
 set routed_antenna_margin 10
 set antenna_buffer sky130_fd_sc_hd__buf_4
-set routed_slew_margin 10
+set routed_slew_margin 20
+set routed_setup_margin 0.2
 set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

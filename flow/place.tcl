@@ -60,10 +60,6 @@ foreach upper $boxes {
 }
 puts "place: $blockages macro channels kept free of logic"
 
-# Hold the wide reset nets until their loads are placed
-source $flow_dir/reset_tree.tcl
-set reset_nets [reset_hold_nets]
-
 # Place globally, timing driven, without scan wiring
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
@@ -76,7 +72,8 @@ global_placement {*}$place_options
 scan_stitch
 
 # Distribute the synchronized resets through trees by location
-reset_trees $reset_nets
+source $flow_dir/reset_tree.tcl
+reset_trees
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement

@@ -31,13 +31,44 @@ proc reset_wide_nets {start_net fanout} {
   return $wide
 }
 
-# List each synchronizer's wide nets, and hold them until their loads are placed.
-# The nets stay unbuffered through global placement, so their drivers' arcs are cut there too,
-# or the recovery paths through them would take over the placer's timing weights.
-proc reset_hold_nets {} {
-  global reset_synchronizers reset_tree_fanouts
+# List the buffers on the nets behind a synchronizer, through its bypass mux and inverters
+proc reset_cone_buffers {start_net} {
+  set buffers {}
+  set queue [list $start_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {__(mux2i?|inv|clkinv|buf|clkbuf)_} $master]} {
+        continue
+      }
+      if {[regexp {__(buf|clkbuf)_} $master]} {
+        lappend buffers [$inst getName]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Build a tree on each wide net of each reset synchronizer, from its placed loads up to one root buffer.
+# Timing-driven placement buffers such a net along its Steiner route, a serial chain of twenty
+# buffers across the die that set the worst recovery path, so those buffers are taken out first.
+# The tree is kept from repair for the same reason.
+proc reset_trees {} {
+  global reset_synchronizers reset_tree_fanouts reset_tree_buffers report_dir
   set block [ord::get_db_block]
-  set held {}
+  set report [open $report_dir/reset_trees.rpt w]
+  set tree 0
   foreach sync $reset_synchronizers {
     set flop ""
     foreach inst [$block getInsts] {
@@ -48,63 +79,53 @@ proc reset_hold_nets {} {
     if {$flop eq ""} {
       error "reset: no second stage of $sync"
     }
+
+    # Remove the placer's buffers behind the synchronizer, keeping its inverters and so each sink's polarity
+    set start [[$flop findITerm Q] getNet]
+    set buffers [reset_cone_buffers $start]
+    if {[llength $buffers] > 0} {
+      remove_buffers [get_cells $buffers]
+    }
+    puts "reset: removed [llength $buffers] placement buffers behind $sync"
+
     foreach net [reset_wide_nets [[$flop findITerm Q] getNet] [lindex $reset_tree_fanouts 0]] {
-      set driver [[$net getFirstOutput] getInst]
-      $net setDoNotTouch 1
-      set_disable_timing [get_cells [$driver getName]]
-      lappend held [list $sync $net $driver]
-    }
-  }
-  return $held
-}
-
-# Build a tree on each held net, from its placed loads up to one root buffer beside its driver.
-# Left to repair, a net that spans the die is buffered along its Steiner route, a serial chain
-# of twenty buffers that set the worst recovery path. The tree is kept from repair for the same reason.
-proc reset_trees {held} {
-  global reset_tree_fanouts reset_tree_buffers report_dir
-  set report [open $report_dir/reset_trees.rpt w]
-  set tree 0
-  foreach entry $held {
-    lassign $entry sync net driver
-    unset_disable_timing [get_cells [$driver getName]]
-    $net setDoNotTouch 0
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm $x $y]
-      }
-    }
-    set sinks [llength $loads]
-
-    # Group the sinks into leaves, and those into branches, up to a single root
-    set prefix ${sync}_tree$tree
-    set level 0
-    while {[llength $loads] > 1} {
-      set fanout [lindex $reset_tree_fanouts [expr {min($level, [llength $reset_tree_fanouts] - 1)}]]
-      set master [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
-      set loads [buffer_level $loads $prefix $level $fanout $master]
-      incr level
-    }
-    connect_pin [lindex $loads 0 0] $net
-
-    # Keep the tree's buffers and nets as built
-    set buffers 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match ${prefix}_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal]} {
-            [$iterm getNet] setDoNotTouch 1
-          }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $iterm $x $y]
         }
-        incr buffers
       }
+      set sinks [llength $loads]
+
+      # Group the sinks into leaves, and those into branches, up to a single root
+      set prefix ${sync}_tree$tree
+      set level 0
+      while {[llength $loads] > 1} {
+        set fanout [lindex $reset_tree_fanouts [expr {min($level, [llength $reset_tree_fanouts] - 1)}]]
+        set master [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
+        set loads [buffer_level $loads $prefix $level $fanout $master]
+        incr level
+      }
+      connect_pin [lindex $loads 0 0] $net
+
+      # Keep the tree's buffers and nets as built
+      set count 0
+      foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+          $inst setDoNotTouch 1
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+              [$iterm getNet] setDoNotTouch 1
+            }
+          }
+          incr count
+        }
+      }
+      puts $report "$sync [$net getName] $sinks sinks, $level levels, $count buffers"
+      puts "reset: [$net getName] of $sync drives $sinks sinks through $level levels, $count buffers"
+      incr tree
     }
-    puts $report "$sync [$net getName] $sinks sinks, $level levels, $buffers buffers"
-    puts "reset: [$net getName] of $sync drives $sinks sinks through $level levels, $buffers buffers"
-    incr tree
   }
   close $report
 }

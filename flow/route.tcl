@@ -31,12 +31,18 @@ global_route -end_incremental
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 
+# Repair the routed wires' antennas with diodes before the timing rounds, so that those see the diodes' load.
+# Diodes hung on long nets after the rounds had taken them up to 2% over the slew limit at sign-off.
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
+
 # Repair timing on extracted wires, routing again after each round.
-# The slew margin is smaller here than at placement, because extracted wires are exact.
-# It keeps 10% for the diodes that the last antenna repair hangs on nets after these rounds.
+# The slew margin equals the placement's, because sign-off read up to 13% more slew than the rounds
+# at the far end of long nets that carry diodes.
+# The setup margin covers the rounds' selective extraction, which read 0.2 ns better than sign-off.
 repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
   -design_args [list -slew_margin $routed_slew_margin] \
-  -setup_margin $setup_margin -hold_margin $hold_margin -skip_antennas
+  -setup_margin $routed_setup_margin -hold_margin $hold_margin -skip_antennas
 
 # Repair the antennas of the rounds' new wires with diodes, and route them.
 # The margin is small, because diodes here come after the last slew repair, and with a margin of 50%
