@@ -198,11 +198,12 @@ foreach corner {slow fast} {
 write_paths before_repair
 
 # Repair timing and limits under the raised capacitance, then the antennas of new wires.
-# Keep a capacitance margin, because an SRAM output came out 4% over its load limit at sign-off without one.
+# Keep a capacitance margin, because an SRAM output came out 4% over its load limit at sign-off without one,
+# and the routed setup margin of the flow, because the rounds' selective extraction reads better than sign-off.
 set cap_margin 10
 repair_routed_timing -extract_args [list -ext_model_file $kit_rules(slow)] \
   -design_args [list -slew_margin $routed_slew_margin -cap_margin $cap_margin] \
-  -setup_margin $setup_margin -hold_margin $hold_margin -skip_antennas
+  -setup_margin $routed_setup_margin -hold_margin $hold_margin -skip_antennas
 repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
 check_antennas -report_file $report_dir/eco_antenna.rpt
