@@ -36,13 +36,15 @@ ci:
 	bash scripts/ci.sh
 
 # Rebuild every stage and the ECO, run the whole sign-off of each, then the project's own checks.
-# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures.
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures,
+# and SIGNOFF_ARGS='--release --record' for a release.
 SIGNOFF_ARGS ?=
 signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
-	$(MAKE) model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow clock-report handoff eco-cells eco-handoff && \
+	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
+	  clock-report handoff eco-cells eco-clock-report eco-handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Hold the last layout stage to the flow's checks, less what the pending list names

@@ -60,7 +60,8 @@ eco-handoff: $(ECO_DIR)/final.gds
 	done
 	cp $(ECO_DIR)/final.gds $(eco_handoff_dir)/fse_top.gds
 	cp $(ECO_DIR)/final.v $(eco_handoff_dir)/fse_top.v
-	cp constraints/fse_func.sdc constraints/fse_shift.sdc $(eco_handoff_dir)/
+	cp $(ECO_DIR)/final.def $(eco_handoff_dir)/fse_top.def
+	cp constraints/fse_func.sdc constraints/fse_shift.sdc flow/pins/*.pins $(eco_handoff_dir)/
 	python3 scripts/check_handoff.py --handoff $(eco_handoff_dir) --layout-dir $(ECO_DIR)
 
 # Measure the ECO layout's clock trees on the updated kit at every corner

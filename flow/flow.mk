@@ -139,7 +139,8 @@ handoff: $(call stage_db,final) $(LAYOUT_DIR)/final.gds
 	HANDOFF_CORNER=tt_025C_1v80 $(call layout_run,$(HANDOFF_DIR)/logs/tt_025C_1v80.log,flow/handoff.tcl)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/fse_top.gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/fse_top.v
-	cp constraints/fse_func.sdc constraints/fse_shift.sdc $(HANDOFF_DIR)/
+	cp $(LAYOUT_DIR)/final.def $(HANDOFF_DIR)/fse_top.def
+	cp constraints/fse_func.sdc constraints/fse_shift.sdc flow/pins/*.pins $(HANDOFF_DIR)/
 	python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --layout-dir $(LAYOUT_DIR)
 
 # Show that the hand-off check fails on a bad set of views
