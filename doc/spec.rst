@@ -420,6 +420,18 @@ row  west      east      logic beside it
 7    smooth2   smooth3   divider, south end
 ===  ========  ========  ==========================================
 
+The last column is the plan. The placer follows timing, not the table, and
+the placement picture by unit (``make final``, ``units_place.png``) shows
+where the units stand. The resampler fills the north end beside src0 and src1,
+and the smoothing filter the south end and rows 6 and 7. The focus unit sits
+in the central channel of rows 1 to 3, by luma0 to luma2 but about 800 um
+north of the energy macros, whose read strips alone stand in rows 4 and 5.
+The ring node and the control sit together at row 5, about 2 mm south of the
+ring input pins, the map update in rows 2 and 3, and the map and composite
+output registers by row 4. Every macro's read registers are fenced at its
+pins wherever its unit stands, so the longer wires run from register to
+register.
+
 Logic fills the central channel and the two end regions. The macro channels
 hold only the strips of read registers beside each macro's ``dout1`` pins,
 repair buffers and wires, because logic spread into them had to cross the
@@ -450,6 +462,35 @@ one from the hold margin at the address and data pins. ``make clock-report``
 measures the insertion delay and skew of each clock and the macros' offsets,
 and fails on a miss. Sign-off holds the port registers to its own window
 around the mean.
+
+Reset trees
+-----------
+
+Each synchronized reset reaches its flops through a buffer tree that the
+placement stage builds by location, so that no reset crosses the die through
+a serial chain of repair buffers. After global placement the buffers that the
+placer put behind each synchronizer are removed, and its inverters kept, so
+that each sink keeps its polarity. The sinks of every wide net behind the scan
+bypass mux are then split by recursive bisection along the longer side of
+their spread:
+
+=====  =======================  ==========  =====================
+level  loads                    buffer      span of one net
+=====  =======================  ==========  =====================
+leaf   up to 12 flops           ``buf_8``   about 100 um
+1      up to 4 leaves           ``buf_12``  about 300 um
+2 up   2 buffers of the level   ``buf_16``  up to half the die
+       below, up to one root
+=====  =======================  ==========  =====================
+
+The core reset's 765 sinks hang on one inverter's net and take six levels.
+The ring reset's sinks stand behind eight inverters, from synthesis and the
+placer, on nets of 13 to 23 sinks, and take two levels each.
+The trees' buffers and nets are kept don't-touch, because the repairs would
+otherwise cut their long nets into chains along the route. The sizes keep
+every tree net under 0.65 ns of slew at ss, which leaves room for the late kit's
+added wire capacitance under the 0.75 ns limit. The trees add no clock cycle,
+so the reset lengths above are unchanged.
 
 Timing budget
 -------------
