@@ -528,9 +528,12 @@ extraction rules with the raised capacitance. ``make eco`` runs the ECO on the
 frozen layout in ``build/layout/`` and writes its views to ``build/eco/``. It
 swaps each banned drive-1 four-input gate for its drive-2 twin, which has the
 same pins, and splits each ``xnor3`` into an ``xor2`` and an ``xnor2`` on its
-place. These cells are legalized with every other cell locked, their nets are
-routed again, and timing, slew and load are repaired on the updated
-extraction rules. The flow's antenna and final stages then run on the ECO's
+place. The timing repairs leave clock nets alone, so a clock buffer whose
+output slew on the updated rules exceeds 0.56 ns (three quarters of the limit)
+gets a ``clkbuf_16`` beside its loads first. These cells are legalized with
+every other cell locked, their nets are routed again, and timing, slew and
+load are repaired on the updated extraction rules with 30% of the slew limit
+and 10% of each load limit in hand. The flow's antenna and final stages then run on the ECO's
 layout. ``make signoff-eco`` judges it on the updated kit against the frozen
 layout (``signoff/fse_eco.toml``), against the frozen RTL synthesized without
 the banned cells (``make eco-synth``). ``make eco-cells`` fails if a banned

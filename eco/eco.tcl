@@ -45,6 +45,46 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set frozen_count [llength [$block getInsts]]
 
+# Buffer each clock net that the raised capacitance takes near the slew limit, beside its loads.
+# The timing repairs leave clock nets alone, and on a long net of the smoothing tree sign-off read 27%
+# more slew than this session's extraction (0.79 against 0.62 ns), so a quarter of the 0.75 ns limit
+# is kept in hand at each clock buffer's output. The frozen wires are extracted before any cell changes.
+set clock_slew_limit 0.56
+set dbu [$block getDefUnits]
+set clock_buffers {}
+set clock_nets {}
+extract_parasitics -ext_model_file $kit_rules(slow)
+write_spef $layout_dir/eco_frozen_slow.spef
+read_spef -corner slow $layout_dir/eco_frozen_slow.spef
+file delete $layout_dir/eco_frozen_slow.spef
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {[get_property [get_pins [$inst getName]/X] slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  set location [list [expr {$sum_x / $loads / double($dbu)}] [expr {$sum_y / $loads / double($dbu)}]]
+  insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -location $location \
+    -buffer_name eco_clock_buffer -net_name eco_clock_net
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer setPlacementStatus PLACED
+  lappend clock_buffers $buffer
+  lappend clock_nets $net [[$buffer findITerm A] getNet]
+}
+
 # Swap each banned drive-1 four-input gate for its drive-2 twin, which has the same pins
 set resized {}
 set split {}
@@ -65,7 +105,6 @@ foreach inst [$block getInsts] {
 # capacitance took to the limit.
 set control_span 250.0
 set control_resized 0
-set dbu [$block getDefUnits]
 set nets [list [$block findNet scan_mode] [$block findNet scan_en]]
 set seen {}
 while {[llength $nets] > 0} {
@@ -133,8 +172,9 @@ foreach entry $split {
   }
   lappend changed_nets $middle
 }
+
 global_connect
-puts "eco: [expr {[llength $resized] - $control_resized}] banned gates resized, [llength $split] split into two gates, $control_resized scan control buffers upsized"
+puts "eco: [expr {[llength $resized] - $control_resized}] banned gates resized, [llength $split] split into two gates, $control_resized scan control buffers upsized, [llength $clock_buffers] clock nets buffered"
 
 # Find the nets of the resized gates, whose pins move with them
 foreach inst $resized {
@@ -149,7 +189,7 @@ foreach inst $resized {
 # Legalize the new and resized cells with every other cell locked in place
 remove_fillers
 set locked {}
-set moving [concat $resized $added]
+set moving [concat $resized $added $clock_buffers]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
     $inst setPlacementStatus LOCKED
@@ -165,12 +205,16 @@ check_placement -verbose
 
 # Route the changed nets again
 global_route -start_incremental
-foreach net [lsort -unique $changed_nets] {
+foreach net [lsort -unique [concat $changed_nets $clock_nets]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
+
+# Repair the rerouted wires' antennas with diodes before the timing rounds, so that those see their load
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
 
 # Write the worst setup paths of each mode at ss and the worst hold paths at ff
@@ -200,9 +244,11 @@ write_paths before_repair
 # Repair timing and limits under the raised capacitance, then the antennas of new wires.
 # Keep a capacitance margin, because an SRAM output came out 4% over its load limit at sign-off without one,
 # and the routed setup margin of the flow, because the rounds' selective extraction reads better than sign-off.
+# Keep 30% of the slew limit, because sign-off read 0.79 ns on a net of the rounds that a 20% margin had passed.
 set cap_margin 10
+set eco_slew_margin 30
 repair_routed_timing -extract_args [list -ext_model_file $kit_rules(slow)] \
-  -design_args [list -slew_margin $routed_slew_margin -cap_margin $cap_margin] \
+  -design_args [list -slew_margin $eco_slew_margin -cap_margin $cap_margin] \
   -setup_margin $routed_setup_margin -hold_margin $hold_margin -skip_antennas
 repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 0
