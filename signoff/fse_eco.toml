@@ -40,11 +40,12 @@ rcx = "$kit/rules.openrcx.sky130A.min.calibre"
 start = "$frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# at least 95% of the frozen layout's 73,001 placed standard cells (run signoff-full3) stay where they were
+# at least 95% of the frozen layout's 72,328 placed standard cells (placement check on the layout of
+# trial rt7 in runs/reset-tree.rst, which the release flow rebuilds) stay where they were
 [[goal]]
 figure = "frozen_cells_disturbed"
 value = "cells_moved + cells_removed"
-max = 3650
+max = 3616
 
 [[mode]]
 name = "func"
