@@ -36,7 +36,9 @@ rules::
     RSZ-0032 Inserted 161 hold buffers.
     RCX-0911 Round 3 kept: setup slack 0.198, total 0.000, hold slack 0.177, pins at or over limits 0.
 
-The path behind the -0.658 ns before repair was not recorded. The open
+The path behind the -0.658 ns before repair was not recorded in this run. A
+later rerun of the same ECO recorded it, with what repaired it, in
+``runs/eco-paths.rst``. The open
 antenna check then found no pin over the rules, so the antenna stage changed
 nothing.
 
@@ -97,5 +99,6 @@ Not checked
 
 ``make eco-handoff`` wrote the ECO layout's views on the updated kit, and
 their check passed, after this sign-off and on the same layout. The ECO's
-own clock report was not run. Power, IR drop and the SRAM paths rest on the
+own clock report was not run here, and ``runs/eco-paths.rst`` gives it for
+the same layout on the updated kit. Power, IR drop and the SRAM paths rest on the
 SRAM's typical-only view and are estimates.
