@@ -10,7 +10,7 @@ include tools/make.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: model-check cases bench early ci signoff check-flow check-flow-bad bench-mutants
+.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants
 
 # Hold the reference model to its hand-computed values and the cases to the model
 model-check:
@@ -37,7 +37,7 @@ ci:
 
 # Rebuild every stage and the ECO, run the whole sign-off of each, then the project's own checks.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures,
-# and SIGNOFF_ARGS='--release --record' for a release.
+# and use make release for a release.
 SIGNOFF_ARGS ?=
 signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
@@ -46,6 +46,15 @@ signoff: final
 	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
 	  clock-report handoff eco-cells eco-clock-report eco-handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
+
+# Record the main figures of each level in a run of its own, since the sign-off command records in
+# no release run, then rebuild nothing and judge both levels with the release bars and run the own checks
+RECORD_GROUPS := bench,placement,slack,constrained,exceptions,sdc,power,size,routing,frozen,goals
+release: final
+	signoff run signoff/fse.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-full
+	$(MAKE) eco eco-synth
+	signoff run signoff/fse_eco.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-eco
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # Hold the last layout stage to the flow's checks, less what the pending list names
 LAYOUT_CHECK_STAGE ?= 6_route
