@@ -66,6 +66,8 @@ $(eval $(call stage_rule,6_route,route))
 $(eval $(call stage_rule,6_antenna,antenna))
 $(eval $(call stage_rule,final,final))
 
+layout_pictures := $(addprefix $(LAYOUT_DIR)/reports/,layout.png layout_die.png layout_north.png layout_row.png)
+
 floorplan: $(call stage_db,3_pdn)
 place: $(call stage_db,4_place)
 cts: $(call stage_db,5_cts)
@@ -91,7 +93,6 @@ $(LAYOUT_DIR)/final.gds: $(call stage_db,final) flow/gds.py
 	  --out $@
 
 # Draw the layout pictures: the small one for the README, the whole die and two crops
-layout_pictures := $(addprefix $(LAYOUT_DIR)/reports/,layout.png layout_die.png layout_north.png layout_row.png)
 $(layout_pictures) &: $(call stage_db,final) flow/picture.tcl flow/config.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 8 -log $(layout_logs)/picture.log flow/picture.tcl
 
