@@ -2,18 +2,69 @@ Integration notes
 =================
 
 ``fse`` is delivered as one hardened block for the top level of the camera
-processor. This page lists what you need to place it, feed it and time it
-there. The ports and their behaviour are in the interface specification.
+processor, in two builds of the same frozen RTL and outline. The baseline is
+signed off on the kit as installed. The ECO database is the baseline with the
+late kit update taken in by ECO, and it is signed off on the updated kit. Use
+the baseline with the installed kit and the ECO database with the updated
+kit, never one build's views with the other kit. The ports and their
+behaviour are in the interface specification.
+
+Deliverables
+------------
+
+============  ======================  ===========================  ====================
+build         kit                     made by                      folder
+============  ======================  ===========================  ====================
+baseline      installed               ``make handoff``             ``build/layout/handoff/``
+ECO database  updated (banned cells   ``make eco-handoff``         ``build/eco/handoff/``
+              removed, wire
+              capacitance raised)
+============  ======================  ===========================  ====================
+
+The updated kit is derived from the installed one by ``make kit``
+(``build/eco/kit/``): the Liberty of each corner without the xor3, xnor3 and
+mux4 families and the drive-1 nand4, nor4, and4 and or4, and the technology
+LEF and extraction rules with 10% more wire capacitance on met1 to met3 and 6%
+more on met4 and met5. Each folder holds the same set of views, each made
+from its own build and timed with its own kit:
+
+===============================  ===========================================
+view                             file
+===============================  ===========================================
+GDS                              ``fse_top.gds``
+LEF abstract                     ``fse_top.lef``
+netlist                          ``fse_top.v``
+placed and routed database       ``fse_top.def``
+Liberty at ss, ff and tt         ``fse_top_ss_100C_1v60.lib`` and the like
+SPEF at ss, ff and tt            ``fse_top_ss_100C_1v60.spef`` and the like
+constraints                      ``fse_func.sdc``, ``fse_shift.sdc``
+pin orders                       ``west.pins``, ``east.pins``, ``north.pins``,
+                                 ``south.pins``
+===============================  ===========================================
+
+The two builds have the same outline, pins, pin orders and constraints, so
+you can swap one for the other in the top level's floorplan. Their netlists
+differ in the cells that the ECO swapped, resized or added. Both targets
+check that the views agree with each other and with the netlist's ports.
+
+Each Liberty view is written in a session of its own, with that corner's
+extraction, from the functional constraints without their driving cell. The
+views carry the functional mode's 5% derate and the SRAM's 10%, so your
+timing must not derate the block again. The timing models leave out the
+clock-crossing bounds and the hold false paths, whose paths lie inside the
+block, and there is no model of the shift mode. The LEF abstract blocks every
+layer over the die, and the supply pins are the met5 straps' ends on the west
+and east edges.
 
 Outline and pins
 ----------------
 
 The block is 1197.84 x 3593.12 um (3:1), with the long axis north to south
 between the fetch DMA to the west and the write DMA to the east. The pin
-order of each edge stands in ``flow/pins/`` (``west.pins``, ``east.pins``,
-``north.pins``, ``south.pins``), read from north to south or from west to
-east, and the pin script places the pins from these files. They are the
-neighbours' pin orders, so you should route the streams straight across.
+order of each edge is read from north to south or from west to east, and the
+pin script places the pins from the same files (``flow/pins/``). The west and
+east files are the neighbours' pin orders, so you should route the streams
+straight across.
 
 =====  ================================================================
 edge   pins
@@ -41,40 +92,51 @@ below them. The static drop limit of 3% per rail is the block's whole
 allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` and ``ring_clk`` enter at the north edge and run down a trunk in the
-central channel to the core's middle, where one tree for each clock starts.
-The ``clk`` tree has a latency of 5.9 to 6.2 ns at ss, 2.1 to 2.2 ns at ff
-(``make clock-report``, run signoff-full3), which the port budgets already
-follow: every stream port is registered, and its 3.6 ns input and 4.1 ns
-output budgets count from the mean clock arrival at the port registers. The two clocks are asynchronous to each other. Each reset must be
-held for at least 160 ns.
+``clk`` (9.09 ns) and ``ring_clk`` (40 ns) enter at the north edge and run
+down a trunk in the central channel to the core's middle, where one tree for
+each clock starts. The two clocks are asynchronous to each other, and both
+run at 40 ns in the shift mode. Each stream port is registered, and its
+3.6 ns input and 4.1 ns output budgets count from the mean clock arrival at
+the port registers, which the latencies below give. Balance your side of each
+stream to them.
 
-Views
------
+============  ======  =========================  ==========================  =========================
+build         corner  ``clk`` flops min / mean   ``clk`` port registers from  ``ring_clk`` flops
+                      / max (ns)                 the mean, worst (ns)         min / mean / max (ns)
+============  ======  =========================  ==========================  =========================
+baseline      ss      5.635 / 5.770 / 6.299      +0.139                      3.435 / 3.467 / 3.567
+baseline      tt      3.119 / 3.199 / 3.488      +0.076                      1.929 / 1.946 / 1.998
+baseline      ff      2.058 / 2.110 / 2.291      +0.040                      1.271 / 1.284 / 1.320
+ECO database  ss      5.780 / 5.919 / 6.344      +0.215                      3.548 / 3.578 / 3.680
+ECO database  tt      3.199 / 3.281 / 3.531      +0.116                      1.994 / 2.010 / 2.062
+ECO database  ff      2.107 / 2.160 / 2.318      +0.072                      1.309 / 1.321 / 1.358
+============  ======  =========================  ==========================  =========================
 
-``make handoff`` writes the views into ``build/layout/handoff/`` and checks
-that they agree with each other and with the netlist's ports.
+The arrivals are without derates, from ``make clock-report`` and ``make
+eco-clock-report`` in the release run (``runs/release-1.0.rst``), each build
+on its own kit. The SRAM clock pins lie within +0.48 ns (baseline) and
++0.39 ns (ECO database) of the flops' mean at ss, and those figures rest on
+the SRAM's typical-only view, so they are estimates.
 
-===============================  ===========================================
-view                             file
-===============================  ===========================================
-GDS                              ``fse_top.gds``
-LEF abstract                     ``fse_top.lef``
-netlist                          ``fse_top.v``
-Liberty at ss, ff and tt         ``fse_top_ss_100C_1v60.lib`` and the like
-SPEF at ss, ff and tt            ``fse_top_ss_100C_1v60.spef`` and the like
-constraints                      ``fse_func.sdc``, ``fse_shift.sdc``
-pin orders                       ``flow/pins/*.pins``
-===============================  ===========================================
+Resets and scan
+---------------
 
-Each Liberty view is written in a session of its own, with that corner's
-extraction, from the functional constraints without their driving cell. The
-views carry the functional mode's 5% derate and the SRAM's 10%, so your
-timing must not derate the block again. The timing models leave out the
-clock-crossing bounds and the hold false paths, whose paths lie inside the
-block, and there is no model of the shift mode. The LEF abstract blocks every
-layer over the die, and the supply pins are the met5 straps' ends on the west
-and east edges.
+Drive ``rst_n`` and ``ring_rst_n`` low asynchronously and hold each low for
+at least 160 ns. Each is released inside the block through a synchronizer of
+its own domain, so you need not time their release. Either can be asserted
+alone, or both together. From a core reset's assertion every stream holds
+``tready`` and ``tvalid`` low until a new pass starts, and during a ring
+reset the ring outputs are low. A ring reset never cancels a command that the
+core has accepted, and status reports each reset that the other side saw. The interface specification gives the outcome of a reset in
+each cycle of a command transfer.
+
+For functional operation tie ``scan_mode`` and ``scan_en`` low. For the
+shift mode drive ``scan_mode`` high, which bypasses both reset
+synchronizers and enables every clock gate, and time ``scan_en`` as an input
+with 18 ns at 40 ns, as every other port in that mode. There are nine
+chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Chains 0 to 7 run on ``clk``
+and chain 8 on ``ring_clk``, and each ``scan_out`` is gated by ``scan_mode``,
+so it reads 0 in functional operation.
