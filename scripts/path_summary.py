@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGE = re.compile(r"^\s*(?:\d+\s+[-\d.]+\s+)?(?P<slew>[-\d.]+)?\s+(?P<delay>-?\d+\.\d+)\s+(?P<time>-?\d+\.\d+)\s+[\^v]\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)")
+STAGE = re.compile(r"^\s*(?P<numbers>(?:-?\d+(?:\.\d+)?\s+)+)[\^v]\s+(?P<pin>\S+)\s+\((?P<cell>[^)]+)\)")
 EDGE = re.compile(r"^\s+[-\d.]+\s+(-?\d+\.\d+)\s+clock \S+ \((?:rise|fall) edge\)")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|hold|wire|split|max_length)\d+/")
@@ -47,8 +47,11 @@ def read_paths(path):
         for line in lines[:arrival_index]:
             match = STAGE.match(line)
             if match:
-                stages.append((match.group("pin"), match.group("cell"), float(match.group("delay")),
-                               float(match.group("time")), float(match.group("slew") or 0.0)))
+                numbers = [float(word) for word in match.group("numbers").split()]
+                if len(numbers) < 2:
+                    raise ReportError(f"{path}: unparsed line in a path from {start}: {line.strip()}")
+                slew = numbers[-3] if len(numbers) >= 3 else 0.0
+                stages.append((match.group("pin"), match.group("cell"), numbers[-2], numbers[-1], slew))
         start_pin = next((i for i, stage in enumerate(stages) if stage[0].startswith(start + "/")), None)
         launch = stages[start_pin][3] if start_pin is not None else 0.0
         data = stages[start_pin + 1:] if start_pin is not None else [s for s in stages if not s[1].startswith("sky130_fd_sc_hd__clk")]
@@ -62,7 +65,7 @@ def read_paths(path):
         for line in lines[arrival_index + 1:]:
             match = STAGE.match(line)
             if match and match.group("pin").startswith(end + "/") and edges[1] is not None:
-                capture = float(match.group("time")) - edges[1]
+                capture = float(match.group("numbers").split()[-1]) - edges[1]
         arrival = data[-1][3] if data else launch + edges[0]
         worst = max(data[:-1] or data, key=lambda stage: stage[2]) if data else None
         paths.append({
@@ -74,8 +77,8 @@ def read_paths(path):
             "launch": launch,
             "capture": capture,
             "data": arrival - launch - edges[0],
-            "cells": max(len(data) - 1, 0),
-            "repair_buffers": sum(1 for stage in data[:-1] if REPAIR_BUFFER.match(stage[0])),
+            "cells": len({stage[0].rsplit("/", 1)[0] for stage in data[:-1]}),
+            "repair_buffers": len({stage[0].rsplit("/", 1)[0] for stage in data[:-1] if REPAIR_BUFFER.match(stage[0])}),
             "worst_stage": worst,
             "worst_slew": max((stage[4] for stage in data), default=0.0),
         })
