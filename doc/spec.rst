@@ -25,10 +25,10 @@ the ring.
 ============  =====  =========================================  ===============================
 pass          count  reads                                      writes
 ============  =====  =========================================  ===============================
-alignment k   N      slice k on ``s_frame``, the alignment map   alignment map on ``m_map``
+alignment k   N      slice k on ``s_frame``, the alignment map  alignment map on ``m_map``
                      on ``s_map`` (not for k = 0)
 smoothing     1      alignment map on ``s_map``                 depth map on ``m_map``
-blending k    N      slice k on ``s_frame``, depth map on        depth map on ``m_map``, or the
+blending k    N      slice k on ``s_frame``, depth map on       depth map on ``m_map``, or the
                      ``s_map``                                  composite on ``m_pix`` for
                                                                 k = N - 1
 ============  =====  =========================================  ===============================
@@ -289,22 +289,22 @@ SRAM columns set the outline and the cells only fill the channels between
 them. With two lanes the design synthesizes to about 55,000 cells, the planned
 size, and the limits allow at most twice that.
 
-=================  =============================================  =================
-unit               function                                       SRAMs
-=================  =============================================  =================
-``fse_ring``       ring node, register file, ring_clk domain
-``fse_ctrl``       command queue, pass sequencing, status,
-                   crossings
-``fse_stream_in``  frame and map input registers, framing checks
-``fse_resample``   accumulators, source line buffer, bicubic      src0 to src2
-                   luma, bilinear chroma
-``fse_focus``      aligned luma buffer, modified Laplacian,        luma0 to luma2,
-                   energy buffer, 5 x 5 sum                       energy0 to energy3
-``fse_mapupd``     best and runner-up update, guide luma
-``fse_smooth``     smoothing buffer, edge-aware filter, divider   smooth0 to smooth3
-``fse_blend``      depth weights, accumulation, packing
-``fse_stream_out`` map and composite output registers
-=================  =============================================  =================
+==================  =============================================  =================
+unit                function                                       SRAMs
+==================  =============================================  =================
+``fse_ring``        ring node, register file, ring_clk domain
+``fse_ctrl``        command queue, pass sequencing, status,
+                    crossings
+``fse_stream_in``   frame and map input registers, framing checks
+``fse_resample``    accumulators, source line buffer, bicubic      src0 to src2
+                    luma, bilinear chroma
+``fse_focus``       aligned luma buffer, modified Laplacian,       luma0 to luma2,
+                    energy buffer, 5 x 5 sum                       energy0 to energy3
+``fse_mapupd``      best and runner-up update, guide luma
+``fse_smooth``      smoothing buffer, edge-aware filter, divider   smooth0 to smooth3
+``fse_blend``       depth weights, accumulation, packing
+``fse_stream_out``  map and composite output registers
+==================  =============================================  =================
 
 Wrappers stand between the units and the kit: ``fse_sram`` (one macro),
 ``fse_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``fse_sync`` (two flops) and

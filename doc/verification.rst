@@ -139,7 +139,7 @@ keeps.
 check                    what it holds                                          targets
 =======================  =====================================================  ===========================
 model self-checks        the model against values worked out by hand            ``make model-check``
-reset check              no control output unknown after reset, four-state,      ``make reset-x``,
+reset check              no control output unknown after reset, four-state,     ``make reset-x``,
                          on the RTL, the synthesized and the placed netlist     ``reset-x-synth``,
                                                                                 ``reset-x-placed``
 scan shift               every chain traced and shifted at its exact length     ``make scan-sim``
@@ -150,6 +150,9 @@ flow checks              constraints, placement, supplies, routing and slack    
                          against the pending list
 clock report             SRAM clock pins within 0.5 ns of the flops' mean at    ``make clock-report``
                          ss, ff and tt; insertion delay and skew reported
-hand-off views           every view present, agreeing with the netlist's        ``make handoff``
-                         ports, the die and the corner order of its delays
+hand-off views           every view present, agreeing with the netlist's        ``make handoff``,
+                         ports, the die and the corner order of its delays      ``make eco-handoff``
+ECO cells                no banned cell left in the ECO layout                  ``make eco-cells``
+ECO clock report         the clock report's bounds on the ECO layout, with      ``make eco-clock-report``
+                         the updated kit's views and extraction rules
 =======================  =====================================================  ===========================
