@@ -103,17 +103,17 @@ run at 40 ns in the shift mode. Each stream port is registered, and its
 the port registers, which the latencies below give. Balance your side of each
 stream to them.
 
-============  ======  =========================  ==========================  =========================
+============  ======  =========================  ===========================  =========================
 build         corner  ``clk`` flops min / mean   ``clk`` port registers from  ``ring_clk`` flops
                       / max (ns)                 the mean, worst (ns)         min / mean / max (ns)
-============  ======  =========================  ==========================  =========================
-baseline      ss      5.635 / 5.770 / 6.299      +0.139                      3.435 / 3.467 / 3.567
-baseline      tt      3.119 / 3.199 / 3.488      +0.076                      1.929 / 1.946 / 1.998
-baseline      ff      2.058 / 2.110 / 2.291      +0.040                      1.271 / 1.284 / 1.320
-ECO database  ss      5.780 / 5.919 / 6.344      +0.215                      3.548 / 3.578 / 3.680
-ECO database  tt      3.199 / 3.281 / 3.531      +0.116                      1.994 / 2.010 / 2.062
-ECO database  ff      2.107 / 2.160 / 2.318      +0.072                      1.309 / 1.321 / 1.358
-============  ======  =========================  ==========================  =========================
+============  ======  =========================  ===========================  =========================
+baseline      ss      5.635 / 5.770 / 6.299      +0.139                       3.435 / 3.467 / 3.567
+baseline      tt      3.119 / 3.199 / 3.488      +0.076                       1.929 / 1.946 / 1.998
+baseline      ff      2.058 / 2.110 / 2.291      +0.040                       1.271 / 1.284 / 1.320
+ECO database  ss      5.780 / 5.919 / 6.344      +0.215                       3.548 / 3.578 / 3.680
+ECO database  tt      3.199 / 3.281 / 3.531      +0.116                       1.994 / 2.010 / 2.062
+ECO database  ff      2.107 / 2.160 / 2.318      +0.072                       1.309 / 1.321 / 1.358
+============  ======  =========================  ===========================  =========================
 
 The arrivals are without derates, from ``make clock-report`` and ``make
 eco-clock-report`` in the release run (``runs/release-1.0.rst``), each build

@@ -36,24 +36,24 @@ working tree. Slacks are the flow's routed figures, at ss for setup and ff
 for hold, and the recovery slack is that of the worst path from the core
 synchronizer.
 
-=====  ================================================  =========  =========  ========  =========  ============================================
-trial  change                                            recovery   setup      hold      recovery   sign-off groups run
-                                                         data path  (routed)   (routed)  slack
-=====  ================================================  =========  =========  ========  =========  ============================================
---     frozen layout (signoff-full3)                     7.82 ns    +0.779 ns  +0.171    +0.926 ns  whole: PASS
-rt3    nets held through global placement with their     5.21 ns    +0.345 ns  +0.126    +3.268 ns  --
+=====  ==================================================  ===========  ===========  ==========  ===========  ============================================
+trial  change                                              recovery     setup        hold        recovery     sign-off groups run
+                                                           data path    (routed)     (routed)    slack
+=====  ==================================================  ===========  ===========  ==========  ===========  ============================================
+--     frozen layout (signoff-full3)                       7.82 ns      +0.779 ns    +0.171      +0.926 ns    whole: PASS
+rt3    nets held through global placement with their       5.21 ns      +0.345 ns    +0.126      +3.268 ns    --
        drivers' arcs cut, leaves of 20 (``buf_4``),
        branches of 6
-rt4    as rt3, leaves of 12 (``buf_8``), branches of     5.57 ns    +0.103 ns  +0.142    +3.010 ns  slack pass (+0.058 ns); electrical fail
+rt4    as rt3, leaves of 12 (``buf_8``), branches of       5.57 ns      +0.103 ns    +0.142      +3.010 ns    slack pass (+0.058 ns); electrical fail
        4 (``buf_12``), pairs (``buf_16``)
-rt5    placement as the frozen flow's, the placer's      --         +0.068 ns  +0.168    --         slack fail (-0.030 ns); electrical fail
+rt5    placement as the frozen flow's, the placer's        --           +0.068 ns    +0.168      --           slack fail (-0.030 ns); electrical fail
        buffers removed before the tree
-rt6    rt5, the routed antenna repair ahead of the       4.85 ns    +0.480 ns  +0.169    +3.901 ns  slack, antenna, clocks pass; electrical fail
+rt6    rt5, the routed antenna repair ahead of the         4.85 ns      +0.480 ns    +0.169      +3.901 ns    slack, antenna, clocks pass; electrical fail
        timing rounds, and a 0.2 ns routed setup margin
-rt7    rt6 with a 20% routed slew margin (the flow of   4.85 ns    +0.192 ns  +0.168    +3.904 ns  slack (+0.246 ns), electrical, antenna,
-       commit 6c6a532)                                                                           placement pass; ECO on it: slack (+0.265
-                                                                                                 ns), electrical, frozen, antenna pass
-=====  ================================================  =========  =========  ========  =========  ============================================
+rt7    rt6 with a 20% routed slew margin (the flow of   4  .85 ns    +  0.192 ns  +  0.168    +  3.904 ns  s  lack (+0.246 ns), electrical, antenna,
+       commit 6c6a532)                                                                           pla          cement pass; ECO on it: slack (+0.265
+                                                                                                 ns)          , electrical, frozen, antenna pass
+=====  ==================================================  ===========  ===========  ==========  ===========  ============================================
 
 rt3 left four branch buffers and the root over the 0.75 ns slew limit (up to
 1.07 ns), because a ``buf_16`` drove 0.57 pF of root wire and a ``buf_4``
