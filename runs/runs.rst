@@ -32,6 +32,14 @@ trunk-antennas t4         6c9628f  final    +0.780    0         +0.171     0    
 trunk-antennas t5         9092278  antenna  +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      electrical and clocks pass, antenna fail
 signoff-full3             ecb08ba  final    +0.779    0         +0.171     0         0    4.182       54.9 / 63.7      whole sign-off: SIGNOFF PASS
 eco-kit-update            4ad0518  eco      +0.198    0         +0.177     0         0    4.182       54.9 / 63.9      whole ECO sign-off: SIGNOFF PASS
+reset-tree rt3            09577a3  route    +0.345    0         +0.126     0         0    4.182       54.9 / --        --
+reset-tree rt4            09577a3  final    +0.103    0         +0.142     0         0    4.182       54.9 / --        slack pass, electrical fail
+reset-tree rt5            2346051  final    +0.068    0         +0.168     0         0    4.182       54.9 / --        slack and electrical fail
+reset-tree rt6            2346051  final    +0.480    0         +0.169     0         0    4.182       54.9 / --        slack, antenna, clocks pass, electrical fail
+reset-tree rt7            6c6a532  final    +0.192    0         +0.168     0         0    4.182       54.9 / 63.3      slack, electrical, antenna, placement pass
+reset-tree ECO on rt7     ef56dfb  eco      +0.190    0         +0.176     0         0    4.182       54.9 / --        slack, electrical, frozen, antenna pass
+release-1.0 baseline      8ca7a52  final    +0.192    0         +0.168     0         0    4.182       54.9 / 63.3      whole sign-off with --release: SIGNOFF PASS
+release-1.0 ECO           8ca7a52  eco      +0.190    0         +0.176     0         0    4.182       54.9 / 63.4      whole ECO sign-off with --release: SIGNOFF PASS
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -48,6 +56,15 @@ changed only the clock tree and route stages and share the placement of the
 flow at ffbd47e. t4 was made from the working tree of 6c9628f with the route
 stage's margins and bridge repair that it describes, and t5 sign-off's
 antenna miss is the one net that the antenna stage of 1041dcd then buffered.
+
+The release-1.0 runs are ``runs/release-1.0.rst``: the layout of the
+baseline is the same as rt7's, placement for placement, and the ECO the same
+as the last ECO trial on rt7.
+
+The reset-tree runs are the trials of ``runs/reset-tree.rst``, each made
+from the working tree of the commit named, with the changes that the record
+describes. rt7's flow is the one committed at 6c6a532, and the ECO on it the
+one committed at ef56dfb.
 
 eco-kit-update is the late kit's ECO on the layout of signoff-full3, with
 the flow's slacks taken on the updated kit's rules. signoff-full3 is ``make
