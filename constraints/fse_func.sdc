@@ -1,7 +1,14 @@
 # Functional mode of fse_top
 
+# Clock period of the grade
+# Take the period of clk from FSE_CLK_PERIOD where a speed grade gives one, else 9.09 ns. It also bounds the crossings and the resets below.
+set clk_period 9.09
+if {[info exists ::env(FSE_CLK_PERIOD)]} {
+  set clk_period $::env(FSE_CLK_PERIOD)
+}
+
 # Clocks
-create_clock -name clk -period 9.09 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.27 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -80,14 +87,14 @@ set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 3.6 [get_ports ring_rst_n]
 set_input_delay -clock ring_clk -min 0.0 [get_ports ring_rst_n]
 # Bound both resets by a delay instead of a clock edge. Each asserts asynchronously, and fse_reset_sync releases it two edges later in its own domain.
-set_max_delay 9.09 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Drop their hold checks, because an asynchronous assertion has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # Bound every path from a register of one clock to the other clock to one clk period, without the clock trees. The clocks are asynchronous, and each crossing ends at an fse_sync first stage or at a payload register that the handshake holds still while the other side samples it. Ports keep their own budgets, so the bound starts at registers.
-set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 # Drop hold on the crossings, because no edge of one clock has a fixed phase to the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,5 +1,12 @@
 # Scan shift mode of fse_top
 
+# Crossing bound of the grade
+# Take the bound from FSE_CLK_PERIOD where a speed grade gives one, else the 9.09 ns period of clk in the functional mode.
+set crossing_bound 9.09
+if {[info exists ::env(FSE_CLK_PERIOD)]} {
+  set crossing_bound $::env(FSE_CLK_PERIOD)
+}
+
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -59,8 +66,8 @@ set_input_delay {*}$ring_clock -min 0.0 -add_delay [get_ports scan_en]
 
 # Crossings between clk and ring_clk
 # Bound every path from a register of one clock to the other clock to one clk period, without the clock trees, as in the functional mode. Ports keep their 18 ns budgets, so the bound starts at registers. The two clocks enter on their own pins with no fixed phase, and no chain crosses from one to the other.
-set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_max_delay 9.09 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 # Drop hold on the crossings, because no edge of one clock has a fixed phase to the other.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
