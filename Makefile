@@ -7,10 +7,11 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include eco/eco.mk
 include tools/make.mk
+include flow/fast/fast.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants
+.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants release-defs release-defs-bad
 
 # Hold the reference model to its hand-computed values and the cases to the model
 model-check:
@@ -67,3 +68,13 @@ check-flow-bad:
 	@if python3 scripts/check_flow.py --summary tests/cases/flow_checks_bad/checks.txt --log tests/cases/flow_checks_bad/checks.log --drc tests/cases/flow_checks_bad/drc.rpt --pending tests/cases/flow_checks_bad/pending; \
 	then echo "check-flow-bad: the check passed a bad layout"; exit 1; \
 	else echo "check-flow-bad: the check failed as it must"; fi
+
+# Hold a rebuild of release 1.0's layouts to the final DEFs that a clean build of its commit gave
+release-defs: final eco
+	md5sum --check runs/release-1.0.md5
+
+# Show that the comparison fails on a layout that differs from the release
+release-defs-bad:
+	@if md5sum --check tests/cases/release_defs_bad/release.md5; \
+	then echo "release-defs-bad: a changed layout passed"; exit 1; \
+	else echo "release-defs-bad: the comparison failed as it must"; fi

@@ -169,3 +169,10 @@ set antenna_iterations 5
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+
+# Speed grade
+# Read a grade's settings last, so that they replace the ones above. Only that grade's builds name the file.
+set grade_config [setting LAYOUT_GRADE_CONFIG ""]
+if {$grade_config ne ""} {
+  source $grade_config
+}

@@ -25,11 +25,13 @@ endef
 layout_environment := $(LAYOUT_DIR)/environment
 $(layout_environment): FORCE
 	@mkdir -p $(LAYOUT_DIR)
-	@env | grep '^LAYOUT_' | sort > $@.new
+	@env | grep -E '^(LAYOUT_|FSE_CLK_PERIOD=)' | sort > $@.new
 	@cmp -s $@.new $@ || cp $@.new $@
 	@rm -f $@.new
 
-flow_common := flow/config.tcl flow/setup.tcl $(layout_environment)
+# A speed grade's own scripts count as inputs of every stage of its build
+LAYOUT_GRADE_FILES ?=
+flow_common := flow/config.tcl flow/setup.tcl $(layout_environment) $(LAYOUT_GRADE_FILES)
 views := $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
   $(LAYOUT_DIR)/views/sky130_fd_sc_hd.lef
 stage_db = $(LAYOUT_DIR)/$(1).odb

@@ -1,0 +1,16 @@
+# 120 MHz grade settings
+
+# Updated kit
+set kit_dir [setting LAYOUT_KIT_DIR $root_dir/build/eco/kit]
+set tech_lef $kit_dir/sky130_fd_sc_hd__nom.tlef
+set slow_lib $kit_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules(slow) $kit_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
+
+# Outline
+# Keep the die of the 110 MHz grade, since the grade drops into its place in the top level.
+# A little over the edge, so that the core's snapping to whole sites and rows keeps it.
+set die_width 1197.841
+set die_height 3593.121
+

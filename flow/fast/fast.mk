@@ -1,0 +1,35 @@
+# 120 MHz speed grade
+
+FAST_DIR := build/fast
+FAST_PERIOD := 8.33
+FAST_NETLIST := $(ECO_SYNTH_DIR)/fse_top.v
+FAST_FILES := flow/fast/config.tcl
+fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
+  LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
+
+.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff signoff-fast
+
+# Build the grade's layout from the ECO's reference netlist on the updated kit
+fast-place: $(eco_kit) $(FAST_NETLIST)
+	$(MAKE) $(fast_settings) place
+fast-cts: $(eco_kit) $(FAST_NETLIST)
+	$(MAKE) $(fast_settings) cts
+fast-route: $(eco_kit) $(FAST_NETLIST)
+	$(MAKE) $(fast_settings) route
+fast: $(eco_kit) $(FAST_NETLIST)
+	$(MAKE) $(fast_settings) final
+
+# Hold the grade's placement to the floorplan and scan targets
+fast-floorplan: fast-place
+	$(MAKE) $(fast_settings) check-floorplan
+
+# Judge the grade's placed constraints and taps
+fast-early: fast-place
+	signoff run signoff/fse_fast.toml --early $(FAST_DIR)/4_place.def --out $(SIGNOFF_OUT)/fast-early
+
+# Measure the grade's clock trees on the updated kit at every corner, against the grade's skew goals
+FAST_MAX_SKEW := 0.30
+FAST_MAX_MACRO_OFFSET := 0.30
+fast-clock-report: fast
+	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
+	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --out $(FAST_DIR)/clock_report
