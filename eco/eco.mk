@@ -54,6 +54,7 @@ eco-cells-bad: $(call stage_db,final)
 eco_handoff_dir := $(ECO_DIR)/handoff
 eco-handoff: $(ECO_DIR)/final.gds
 	@mkdir -p $(eco_handoff_dir)/logs
+	python3 scripts/resolve_sdc.py --out $(eco_handoff_dir) constraints/fse_func.sdc constraints/fse_shift.sdc
 	for corner in ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80; do \
 	  LAYOUT_DIR=$(ECO_DIR) HANDOFF_DIR=$(eco_handoff_dir) HANDOFF_KIT_DIR=$(ECO_KIT_DIR) HANDOFF_CORNER=$$corner \
 	    $(call layout_run,$(eco_handoff_dir)/logs/$$corner.log,flow/handoff.tcl) || exit 1; \
@@ -61,8 +62,8 @@ eco-handoff: $(ECO_DIR)/final.gds
 	cp $(ECO_DIR)/final.gds $(eco_handoff_dir)/fse_top.gds
 	cp $(ECO_DIR)/final.v $(eco_handoff_dir)/fse_top.v
 	cp $(ECO_DIR)/final.def $(eco_handoff_dir)/fse_top.def
-	cp constraints/fse_func.sdc constraints/fse_shift.sdc flow/pins/*.pins $(eco_handoff_dir)/
-	python3 scripts/check_handoff.py --handoff $(eco_handoff_dir) --layout-dir $(ECO_DIR)
+	cp flow/pins/*.pins $(eco_handoff_dir)/
+	python3 scripts/check_handoff.py --handoff $(eco_handoff_dir) --layout-dir $(ECO_DIR) $(if $(FSE_CLK_PERIOD),--period $(FSE_CLK_PERIOD))
 
 # Measure the ECO layout's clock trees on the updated kit at every corner
 eco-clock-report: $(ECO_DIR)/final.odb

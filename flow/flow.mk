@@ -137,14 +137,15 @@ HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
 export HANDOFF_DIR
 handoff: $(call stage_db,final) $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)/logs
+	python3 scripts/resolve_sdc.py --out $(HANDOFF_DIR) constraints/fse_func.sdc constraints/fse_shift.sdc
 	HANDOFF_CORNER=ss_100C_1v60 $(call layout_run,$(HANDOFF_DIR)/logs/ss_100C_1v60.log,flow/handoff.tcl)
 	HANDOFF_CORNER=ff_n40C_1v95 $(call layout_run,$(HANDOFF_DIR)/logs/ff_n40C_1v95.log,flow/handoff.tcl)
 	HANDOFF_CORNER=tt_025C_1v80 $(call layout_run,$(HANDOFF_DIR)/logs/tt_025C_1v80.log,flow/handoff.tcl)
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/fse_top.gds
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/fse_top.v
 	cp $(LAYOUT_DIR)/final.def $(HANDOFF_DIR)/fse_top.def
-	cp constraints/fse_func.sdc constraints/fse_shift.sdc flow/pins/*.pins $(HANDOFF_DIR)/
-	python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --layout-dir $(LAYOUT_DIR)
+	cp flow/pins/*.pins $(HANDOFF_DIR)/
+	python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --layout-dir $(LAYOUT_DIR) $(if $(FSE_CLK_PERIOD),--period $(FSE_CLK_PERIOD))
 
 # Show that the hand-off check fails on a bad set of views
 handoff-bad:
@@ -153,6 +154,9 @@ handoff-bad:
 	echo "$$output"; \
 	if [ $$status -ne 1 ]; then echo "handoff-bad: expected exit 1 from the check, got $$status"; exit 1; fi; \
 	if ! grep -q '^handoff: lef pins .* FAIL .*missing data_out' <<< "$$output"; then echo "handoff-bad: no failure names the missing data_out pin"; exit 1; fi; \
+	if ! grep -q '^handoff: ss_100C_1v60 shift liberty pins .* FAIL .*missing data_in\[1\]' <<< "$$output"; then echo "handoff-bad: no failure names the shift model's missing data_in[1] pin"; exit 1; fi; \
+	if ! grep -q '^handoff: fse_shift.sdc max delays .* FAIL .*others at 8.33' <<< "$$output"; then echo "handoff-bad: no failure names the shift SDC's 8.33 ns bound"; exit 1; fi; \
+	if ! grep -q '^handoff: fse_func.sdc lookups .* FAIL .*FSE_CLK_PERIOD read' <<< "$$output"; then echo "handoff-bad: no failure names the FSE_CLK_PERIOD lookup left in the functional SDC"; exit 1; fi; \
 	echo "handoff-bad: the check failed on the bad hand-off as it must"
 
 layout-clean:

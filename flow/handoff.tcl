@@ -47,37 +47,51 @@ extract_parasitics -ext_model_file $corner_rules($corner)
 write_spef $spef_file
 read_spef $spef_file
 
-# Copy the functional constraints without set_driving_cell, which the model would count into every arc
-set source_file [open $mode_sdc(func)]
-set text [string map [list "\\\n" " "] [read $source_file]]
-close $source_file
-set kept {}
-set dropped 0
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    incr dropped
-  } else {
-    lappend kept $line
+# Copy a mode's constraints without set_driving_cell, which the model would count into every arc
+proc model_constraints {mode model_sdc} {
+  set source_file [open $::mode_sdc($mode)]
+  set text [string map [list "\\\n" " "] [read $source_file]]
+  close $source_file
+  set kept {}
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
   }
+  if {[regexp -line {^\s*[^#\s].*\mset_driving_cell\M} [join $kept "\n"]]} {
+    error "handoff: $::mode_sdc($mode) sets a driving cell inside another command, which the copy can't leave out"
+  }
+  set model_file [open $model_sdc w]
+  puts $model_file [join $kept "\n"]
+  close $model_file
+  puts "handoff: $dropped set_driving_cell lines left out of $model_sdc"
 }
-if {[regexp -line {^\s*[^#\s].*\mset_driving_cell\M} [join $kept "\n"]]} {
-  error "handoff: $mode_sdc(func) sets a driving cell inside another command, which the copy can't leave out"
+
+# Read a mode's constraints behind the built tree and write its timing model
+proc write_mode_model {mode library} {
+  set model_sdc $::handoff_dir/model_${mode}_$::corner.sdc
+  model_constraints $mode $model_sdc
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  puts "handoff: $mode mode at $::corner"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  write_timing_model -library_name $library -cell_name $::top $::handoff_dir/$library.lib
+  # Remove the run-time constraints
+  file delete $model_sdc
 }
-set model_sdc $handoff_dir/model_$corner.sdc
-set model_file [open $model_sdc w]
-puts $model_file [join $kept "\n"]
-close $model_file
-puts "handoff: $dropped set_driving_cell lines left out of $model_sdc"
 
-# Read the constraints behind the built tree
-set ::clock_tree_built 1
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# Write the functional model into the session's default mode
+write_mode_model func ${top}_$corner
 
-# Write the timing model
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
-
-# Remove the run-time constraints
-file delete $model_sdc
+# Write the shift model in the same session. The first set_mode takes the place of the default mode and deletes
+# the functional constraints with it, so that the shift model keeps none of them; stop if any clock is left.
+set_mode shift
+if {[llength [all_clocks]] != 0} {
+  error "handoff: clocks [lmap clock [all_clocks] {get_name $clock}] are left after set_mode shift"
+}
+write_mode_model shift ${top}_shift_$corner

@@ -8,6 +8,8 @@ import re
 import struct
 import sys
 
+from resolve_sdc import NUMBER, ResolveError, resolve
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Corners from slow to fast, with their temperature and supply
 CORNERS = {
@@ -16,10 +18,19 @@ CORNERS = {
     "ff_n40C_1v95": (-40.0, 1.95),
 }
 MODES = ("func", "shift")
+# Period of clk and bound of the crossings and resets where no grade gives one
+DEFAULT_PERIOD = "9.09"
 # The functional mode holds scan_en and scan_mode low, which leaves these ports without arcs in its models.
-QUIET_PORTS = ("scan_en", "scan_mode", "scan_out[*]")
+# The shift mode holds scan_mode high alone.
+QUIET_PORTS = {"func": ("scan_en", "scan_mode", "scan_out[*]"), "shift": ("scan_mode",)}
 # The functional mode drops the hold checks of both resets, so their models carry setup checks alone.
-SETUP_ONLY_PORTS = ("rst_n", "ring_rst_n")
+SETUP_ONLY_PORTS = {"func": ("rst_n", "ring_rst_n"), "shift": ()}
+# Scan ports that the shift mode times, so that its models must give them arcs
+SCAN_PORTS = ("scan_en", "scan_in[*]", "scan_out[*]")
+# Options of set_max_delay that take a value, and those that don't
+DELAY_OPTIONS = {"-from", "-to", "-through", "-rise_from", "-rise_to", "-fall_from", "-fall_to", "-rise_through",
+                 "-fall_through", "-comment"}
+DELAY_FLAGS = {"-rise", "-fall", "-ignore_clock_latency", "-reset_path"}
 SETUP_TYPES = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
 HOLD_TYPES = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
 EDGE_TYPES = {"rising_edge", "falling_edge"}
@@ -33,7 +44,7 @@ class ParseError(Exception):
 
 
 def check(name, passed, detail):
-    print(f"handoff: {name:<34} {'ok  ' if passed else 'FAIL'} {detail}")
+    print(f"handoff: {name:<38} {'ok  ' if passed else 'FAIL'} {detail}")
     if not passed:
         failures.append(name)
 
@@ -287,10 +298,17 @@ def arcs(pin):
     return found
 
 
-def check_liberty(path, corner, top, ports, clocks):
+def model_name(top, mode, corner):
+    return f"{top}_{corner}" if mode == "func" else f"{top}_{mode}_{corner}"
+
+
+def check_liberty(path, corner, mode, top, ports, clocks):
     with open(path) as handle:
         library = parse_liberty(handle.read())
-    label = f"{corner} liberty"
+    label = f"{corner} liberty" if mode == "func" else f"{corner} {mode} liberty"
+    expected = model_name(top, mode, corner)
+    check(f"{label} library", library["args"] == [expected],
+          f"library {', '.join(library['args']) or 'unnamed'} for {expected}")
     temperature, voltage = CORNERS[corner]
     nominal = (float(first(library, "nom_temperature", "nan")), float(first(library, "nom_voltage", "nan")))
     check(f"{label} conditions", nominal == (temperature, voltage),
@@ -319,27 +337,31 @@ def check_liberty(path, corner, top, ports, clocks):
     quiet_with_arcs = []
     counts = {"setup": 0, "hold": 0, "output": 0}
     earliest = {}
+    timed = set()
     for name in sorted(set(pins) & set(ports)):
         if name in clocks:
             continue
         found = [(kind, related, delays) for kind, related, delays in arcs(pins[name]) if set(related) & set(clocks)]
         kinds = {kind for kind, _, _ in found}
-        if matches(name, QUIET_PORTS):
+        if matches(name, QUIET_PORTS[mode]):
             if found:
                 quiet_with_arcs.append(name)
             continue
         if ports[name] == "input":
             has_setup = bool(kinds & SETUP_TYPES)
-            has_hold = bool(kinds & HOLD_TYPES) or matches(name, SETUP_ONLY_PORTS)
+            has_hold = bool(kinds & HOLD_TYPES) or matches(name, SETUP_ONLY_PORTS[mode])
             counts["setup"] += has_setup
             counts["hold"] += bool(kinds & HOLD_TYPES)
             if not (has_setup and has_hold):
                 unchecked.append(f"{name} ({'no setup' if not has_setup else 'no hold'})")
+            else:
+                timed.add(name)
         else:
             delays = [value for kind, _, values in found if kind in EDGE_TYPES for value in values]
             counts["output"] += bool(delays)
             if delays:
                 earliest[name] = min(delays)
+                timed.add(name)
             else:
                 unchecked.append(f"{name} (no clock-to-output arc)")
     check(f"{label} arcs", not unchecked,
@@ -347,6 +369,11 @@ def check_liberty(path, corner, top, ports, clocks):
           f"{counts['output']}" + (f", lacking on {listing(unchecked)}" if unchecked else ""))
     if quiet_with_arcs:
         print(f"handoff: {label}: ports held quiet by the mode that still have arcs: {listing(quiet_with_arcs)}")
+    if mode == "shift":
+        scan = {name for name in set(pins) & set(ports) if matches(name, SCAN_PORTS)}
+        check(f"{label} scan arcs", bool(scan) and scan <= timed,
+              (f"{len(scan & timed)} of {len(scan)} scan ports timed"
+               + (f", lacking on {listing(scan - timed)}" if scan - timed else "")) if scan else "no scan port")
     return earliest
 
 
@@ -385,10 +412,78 @@ def check_spef(path, corner, top, ports):
           + (f", wrong direction on {listing(wrong)}" if wrong else ""))
 
 
+# Constraint copies
+def sdc_commands(text, command):
+    """Split each line that runs the command into Tcl words, after joining continued lines"""
+    found = []
+    for line in text.replace("\\\n", " ").splitlines():
+        if not re.match(rf"\s*{command}\b", line):
+            continue
+        words = []
+        word = ""
+        depth = 0
+        quoted = False
+        for char in line.strip():
+            if char.isspace() and not depth and not quoted:
+                if word:
+                    words.append(word)
+                word = ""
+                continue
+            if char in "[{":
+                depth += 1
+            elif char in "]}":
+                depth -= 1
+            elif char == '"' and not depth:
+                quoted = not quoted
+            word += char
+        if depth or quoted:
+            raise ParseError(f"unbalanced brackets or quotes in: {line.strip()}")
+        found.append(words + [word] if word else words)
+    return found
+
+
+def same_number(word, period):
+    return NUMBER.fullmatch(word) is not None and abs(float(word) - float(period)) < 1e-9
+
+
+def check_sdc_period(path, mode, period):
+    with open(path) as handle:
+        text = handle.read()
+    name = os.path.basename(path)
+    if mode == "func":
+        periods = []
+        for words in sdc_commands(text, "create_clock"):
+            clock = words[words.index("-name") + 1] if "-name" in words[:-1] else None
+            if clock == "clk" or (clock is None and re.search(r"\[get_ports\s+\{?clk\}?\]", " ".join(words))):
+                periods.append(words[words.index("-period") + 1] if "-period" in words[:-1] else "no -period")
+        check(f"{name} clk period", len(periods) == 1 and same_number(periods[0], period),
+              f"clk created with period {', '.join(periods) or 'none'} for {period} ns")
+    delays = []
+    for words in sdc_commands(text, "set_max_delay"):
+        values = []
+        index = 1
+        while index < len(words):
+            if words[index] in DELAY_OPTIONS:
+                index += 2
+                continue
+            if words[index] not in DELAY_FLAGS:
+                values.append(words[index])
+            index += 1
+        delays.append(values[0] if len(values) == 1 else " ".join(values) or "no value")
+    wrong = [delay for delay in delays if not same_number(delay, period)]
+    check(f"{name} max delays", bool(delays) and not wrong,
+          f"{len(delays) - len(wrong)} of {len(delays)} set_max_delay at {period} ns"
+          + (f", others at {listing(set(wrong))}" if wrong else ""))
+    lookups = [number for number, line in enumerate(text.splitlines(), 1)
+               if "FSE_CLK_PERIOD" in line and not line.lstrip().startswith("#")]
+    check(f"{name} lookups", not lookups, "no FSE_CLK_PERIOD lookup left" if not lookups else
+          f"FSE_CLK_PERIOD read on lines {', '.join(str(number) for number in lookups)}")
+
+
 def guarded(name, action):
     try:
         return action()
-    except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
+    except (OSError, ParseError, ResolveError, ValueError, IndexError, KeyError) as error:
         check(name, False, f"can't be read: {error}")
         return None
 
@@ -399,14 +494,20 @@ def main():
     parser.add_argument("--layout-dir", required=True, help="folder of final.def, final.v and final.gds")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"), help="folder of the mode SDCs")
     parser.add_argument("--top", default="fse_top")
+    parser.add_argument("--period", help=f"period of clk and bound of the crossings and resets in ns, "
+                        f"{DEFAULT_PERIOD} if not given")
     args = parser.parse_args()
     top = args.top
-    print(f"handoff: views in {args.handoff}, layout in {args.layout_dir}, constraints in {args.constraints}")
+    period = args.period if args.period is not None else DEFAULT_PERIOD
+    if not NUMBER.fullmatch(period) or float(period) <= 0:
+        parser.error(f"--period {period} is not a positive number of ns")
+    print(f"handoff: views in {args.handoff}, layout in {args.layout_dir}, constraints in {args.constraints}, "
+          f"period {period} ns")
 
     # Check that every view is present
     expected = [f"{top}.lef", f"{top}.gds", f"{top}.v"] + [f"fse_{mode}.sdc" for mode in MODES]
     for corner in CORNERS:
-        expected += [f"{top}_{corner}.lib", f"{top}_{corner}.spef"]
+        expected += [f"{model_name(top, mode, corner)}.lib" for mode in MODES] + [f"{top}_{corner}.spef"]
     present = set()
     for name in expected:
         path = os.path.join(args.handoff, name)
@@ -421,13 +522,28 @@ def main():
     # Compare the copies with their sources
     copies = {f"{top}.gds": os.path.join(args.layout_dir, "final.gds"),
               f"{top}.v": os.path.join(args.layout_dir, "final.v")}
-    for mode in MODES:
-        copies[f"fse_{mode}.sdc"] = os.path.join(args.constraints, f"fse_{mode}.sdc")
     for name, source in copies.items():
         if name in present:
             same = guarded(f"copy {name}", lambda: digest(os.path.join(args.handoff, name)) == digest(source))
             if same is not None:
                 check(f"copy {name}", same, f"{'equals' if same else 'differs from'} {source}")
+
+    # Compare the constraint copies with their sources, resolved at the period as scripts/resolve_sdc.py writes them
+    def resolved_copy(name, source):
+        with open(source) as handle:
+            text = resolve(handle.read(), args.period)[0]
+        with open(os.path.join(args.handoff, name)) as handle:
+            return handle.read() == text
+
+    for mode in MODES:
+        name = f"fse_{mode}.sdc"
+        source = os.path.join(args.constraints, name)
+        if name in present:
+            same = guarded(f"copy {name}", lambda: resolved_copy(name, source))
+            if same is not None:
+                check(f"copy {name}", same, f"{'equals' if same else 'differs from'} {source} resolved at "
+                      f"{args.period if args.period is not None else 'its default'}")
+            guarded(f"{name} period", lambda: check_sdc_period(os.path.join(args.handoff, name), mode, period))
 
     # Read the ports, the die and the clocks
     ports = None
@@ -438,11 +554,15 @@ def main():
             check("netlist ports", True, f"{len(ports)} ports, {directions.count('input')} in, "
                   f"{directions.count('output')} out, {directions.count('inout')} inout")
     layout = guarded("layout die", lambda: read_def(os.path.join(args.layout_dir, "final.def")))
-    clocks = None
-    if "fse_func.sdc" in present:
-        with open(os.path.join(args.handoff, "fse_func.sdc")) as handle:
-            clocks = sorted(set(re.findall(r"^\s*create_clock\b.*\[get_ports\s+\{?([^\]\}\s]+)", handle.read(), re.M)))
-        check("constraint clocks", bool(clocks), f"clocks on {', '.join(clocks) or 'no port'}")
+    clocks = {}
+    for mode in MODES:
+        if f"fse_{mode}.sdc" in present:
+            with open(os.path.join(args.handoff, f"fse_{mode}.sdc")) as handle:
+                text = handle.read()
+            found = sorted(set(re.findall(r"^\s*create_clock\b.*\[get_ports\s+\{?([^\]\}\s]+)", text, re.M)))
+            check("constraint clocks" if mode == "func" else f"{mode} constraint clocks", bool(found),
+                  f"clocks on {', '.join(found) or 'no port'}")
+            clocks[mode] = found
 
     # Check the abstract
     if f"{top}.lef" in present:
@@ -482,30 +602,35 @@ def main():
                   f"ENDLIB {'found' if found[1] else 'missing'}")
 
     # Check the timing models and the parasitics
-    earliest = {}
+    earliest = {mode: {} for mode in MODES}
     for corner in CORNERS:
-        name = f"{top}_{corner}.lib"
-        if name in present and ports is not None and clocks is not None:
-            result = guarded(f"{corner} liberty", lambda: check_liberty(
-                os.path.join(args.handoff, name), corner, top, ports, clocks))
-            if result is not None:
-                earliest[corner] = result
+        for mode in MODES:
+            name = f"{model_name(top, mode, corner)}.lib"
+            if name in present and ports is not None and mode in clocks:
+                result = guarded(f"{corner} liberty" if mode == "func" else f"{corner} {mode} liberty",
+                                 lambda: check_liberty(os.path.join(args.handoff, name), corner, mode, top, ports,
+                                                       clocks[mode]))
+                if result is not None:
+                    earliest[mode][corner] = result
         name = f"{top}_{corner}.spef"
         if name in present and ports is not None:
             guarded(f"{corner} spef", lambda: check_spef(os.path.join(args.handoff, name), corner, top, ports))
 
     # Check that every clock-to-output delay falls from the slow corner to the fast one
-    if len(earliest) == len(CORNERS):
-        order = list(CORNERS)
-        common = set.intersection(*(set(earliest[corner]) for corner in order))
-        unordered = [name for name in common
-                     if not all(earliest[slow][name] > earliest[fast][name] for slow, fast in zip(order, order[1:]))]
-        check("corner order", common and not unordered,
-              f"earliest clock-to-output falls from {' to '.join(order)} on {len(common) - len(unordered)} of "
-              f"{len(common)} outputs" + (f", not on {listing(unordered)}" if unordered else ""))
+    order = list(CORNERS)
+    for mode in MODES:
+        if len(earliest[mode]) == len(CORNERS):
+            common = set.intersection(*(set(earliest[mode][corner]) for corner in order))
+            unordered = [name for name in common if not all(earliest[mode][slow][name] > earliest[mode][fast][name]
+                                                            for slow, fast in zip(order, order[1:]))]
+            check("corner order" if mode == "func" else f"{mode} corner order", bool(common) and not unordered,
+                  f"earliest clock-to-output falls from {' to '.join(order)} on {len(common) - len(unordered)} of "
+                  f"{len(common)} outputs" + (f", not on {listing(unordered)}" if unordered else ""))
 
-    if ports is None or clocks is None or layout is None:
-        check("inputs", False, "the netlist, the functional constraints or the layout could not be read")
+    unread = [f"the {mode} constraints" for mode in MODES if mode not in clocks]
+    if ports is None or unread or layout is None:
+        check("inputs", False,
+              f"the netlist, {', '.join(unread) or 'the constraints'} or the layout could not be read")
     if failures:
         print(f"handoff: FAILED {len(failures)}: {', '.join(failures)}")
         sys.exit(1)

@@ -1,0 +1,25 @@
+library (fse_top_shift_ss_100C_1v60) {
+  nom_temperature : 100.0 ;
+  nom_voltage : 1.60 ;
+  cell (fse_top) {
+    pin (clk) { direction : input ; clock : true ; }
+    pin (rst_n) { direction : input ;
+      timing () { related_pin : "clk" ; timing_type : setup_rising ; }
+      timing () { related_pin : "clk" ; timing_type : hold_rising ; }
+    }
+    pin (scan_en) { direction : input ;
+      timing () { related_pin : "clk" ; timing_type : setup_rising ; }
+      timing () { related_pin : "clk" ; timing_type : hold_rising ; }
+    }
+    pin (data_in[0]) { direction : input ;
+      timing () { related_pin : "clk" ; timing_type : setup_rising ; }
+      timing () { related_pin : "clk" ; timing_type : hold_rising ; }
+    }
+    pin (data_out) { direction : output ;
+      timing () { related_pin : "clk" ; timing_type : rising_edge ;
+        cell_rise (scalar) { values ("7.9") ; }
+        cell_fall (scalar) { values ("8.0") ; }
+      }
+    }
+  }
+}
