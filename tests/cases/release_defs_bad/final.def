@@ -1,0 +1,1 @@
+a layout that differs from the release
