@@ -14,3 +14,9 @@ set rc_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
 set die_width 1197.841
 set die_height 3593.121
 
+# Placement guides
+set place_guides $flow_dir/fast/guides.tcl
+set north_box_width 400.0
+set north_box_height 200.0
+set guide_vote_fanout 50
+set output_strip_width 30.0
