@@ -60,11 +60,6 @@ foreach upper $boxes {
 }
 puts "place: $blockages macro channels kept free of logic"
 
-# Guide the units to their planned rows, where a grade's settings name a guide script
-if {[info exists place_guides]} {
-  source $place_guides
-}
-
 # Place globally, timing driven, without scan wiring
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 set place_options [list -timing_driven -density $place_density -random_seed $place_seed]
@@ -72,13 +67,6 @@ if {$place_routability} {
   lappend place_options -routability_driven
 }
 global_placement {*}$place_options
-
-# Release the guides, so that repair and legalization move cells freely
-foreach region [$block getRegions] {
-  if {[string match guide_* [$region getName]]} {
-    odb::dbRegion_destroy $region
-  }
-}
 
 # Stitch the scan chains and buffer scan_en
 scan_stitch

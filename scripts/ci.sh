@@ -48,6 +48,10 @@ step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
 step eco-handoff make eco-handoff
 step early make early
+step fast-place make fast-place
+step fast-floorplan make fast-floorplan
+step fast-early make fast-early
+step release-defs-bad make release-defs-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

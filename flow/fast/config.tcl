@@ -14,9 +14,24 @@ set rc_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
 set die_width 1197.841
 set die_height 3593.121
 
-# Placement guides
-set place_guides $flow_dir/fast/guides.tcl
-set north_box_width 400.0
-set north_box_height 200.0
-set guide_vote_fanout 50
-set output_strip_width 30.0
+
+
+
+# Clock balance
+set clock_balance $flow_dir/fast/clock_balance.tcl
+set clock_balance_threshold 0.04
+set clock_balance_buffer_threshold 0.10
+set clock_balance_sizes {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+}
+set clock_balance_buffers {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+}
