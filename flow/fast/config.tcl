@@ -21,12 +21,13 @@ set die_height 3593.121
 set clock_balance $flow_dir/fast/clock_balance.tcl
 set clock_balance_threshold 0.04
 set clock_balance_buffer_threshold 0.10
-set clock_balance_sizes {
+set clock_balance_max_slew [setting LAYOUT_CLOCK_BALANCE_MAX_SLEW 0.20]
+set clock_balance_sizes [setting LAYOUT_CLOCK_BALANCE_SIZES {
   sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
-}
+}]
 set clock_balance_buffers {
   sky130_fd_sc_hd__clkbuf_16
   sky130_fd_sc_hd__clkbuf_8

@@ -33,3 +33,11 @@ FAST_MAX_MACRO_OFFSET := 0.30
 fast-clock-report: fast
 	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
 	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --out $(FAST_DIR)/clock_report
+
+# Write the grade's views for chip integration on the updated kit, and check them
+fast-handoff: fast
+	$(MAKE) $(fast_settings) HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_KIT_DIR=$(ECO_KIT_DIR) handoff
+
+# Judge the grade on the updated kit
+signoff-fast: fast eco-synth
+	signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast
