@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each row below is a fault
 that they showed with a failing case. The plan was then changed as the fix
 column says, and the last column names the testbench run (``+test=NAME`` of
 ``fse_tb``) or the layout run that covers the row. A second reading of the plan
-later gave rows S1 to S4.
+later gave rows S1 to S4, and a review of the plan for the 120 MHz grade gave
+rows G1 to G5.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,63 @@ later gave rows S1 to S4.
        alignment pass 0, unless the pass wrote to a separate map buffer and
        its input is intact.
      - the specification, section Stripes and passes; ``reset_core``
+   * - G1
+     - The grade's bound on the crossings and resets is 8.33 ns in both
+       modes, but both constraint files set ``set_max_delay 9.09``, so the
+       shift mode would fail the bound although its crossing paths have
+       5.8 ns of data, and the hand-off would give the top level a 9.09 ns
+       clock.
+     - serious
+     - Both files take the ``clk`` period and the bound from one setting,
+       ``FSE_CLK_PERIOD``, whose default stays 9.09 ns. The hand-off copies
+       carry the build's value as a number.
+     - ``signoff/fse_fast.toml`` groups sdc and exceptions in both modes;
+       ``make fast-handoff``, whose check holds the copies to 8.33 ns
+   * - G2
+     - A ceiling on the insertion delay taken from the baseline (5.77 ns at
+       ss) is already missed by the same tree on the updated kit (5.92 ns),
+       and balancing the late gated branch raises the mean. The top level
+       balances its streams to the block's mean arrival, so any change of
+       latency moves the port budgets.
+     - serious
+     - No goal on the insertion delay. The skew goals stay (0.30 ns at ss,
+       SRAM pins within 0.30 ns at every corner), and the integration notes
+       give the grade's latencies beside the ECO database's.
+     - ``make fast-clock-report`` at ss, tt and ff; the latency table of
+       the integration notes
+   * - G3
+     - A new synthesis for 8.33 ns in the fixed outline adds area where the
+       baseline already ends at 63.3%, against 68% as the last clean route
+       on met1 to met4, and a first attempt that misses the clock would pass
+       70%.
+     - serious
+     - The grade starts from the ECO's reference netlist at the baseline's
+       synthesis aim. The utilization is recorded after every stage and must
+       end at no more than 66%.
+     - ``scripts/utilization.py`` in each run record of the grade
+   * - G4
+     - Making the grade a setting of the same flow edits files that every
+       released stage reads by content, so the released builds are rebuilt,
+       and their frozen-cell goal and record check then judge a rebuilt
+       baseline.
+     - serious
+     - The grade's kit paths and clock balance stand in ``flow/fast/``,
+       which only the grade reads. The shared scripts gain hooks that do
+       nothing without the grade's settings, and a rebuild of the baseline
+       and the ECO must give release 1.0's final DEFs byte for byte.
+     - ``make release-defs`` against ``runs/release-1.0.md5``, in the
+       release run
+   * - G5
+     - The ``tready`` inputs' 39 output-register enables keep 0 to 0.33 ns
+       at 120 MHz before the raised capacitance, and moving the output
+       registers to the east pins would put about 200 flops into the east
+       macro channels, which have few horizontal tracks.
+     - serious
+     - The output registers stay at the east edge of the central channel,
+       and the macro channels keep only the read-register strips, buffers
+       and wires.
+     - the grade's worst paths at ss from sign-off, with the ``tready``
+       paths listed; the router's DRC and overflow
 
 Minor points taken into the plan: the runner-up code is the best code without
 its lowest bit, so a demoted best keeps its order; each stripe has a

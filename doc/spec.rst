@@ -540,3 +540,107 @@ the banned cells (``make eco-synth``). ``make eco-cells`` fails if a banned
 cell is left, and ``make eco-handoff`` writes the ECO's hand-off views on the
 updated kit.
 
+
+Speed grade at 120 MHz
+----------------------
+
+The 120 MHz grade, level ``fse_fast``, runs ``clk`` at 8.33 ns at ss_100C_1v60
+on the updated kit, which is the kit for supply. It is built from the frozen
+RTL and drops into the same place in the top level as the 110 MHz builds: the
+same outline (1197.84 x 3593.12 um), pins, pin orders, fourteen SRAMs and
+ports. Every other target holds as at 110 MHz: hold at ff, 0.27 and 0.05 ns of
+uncertainty, the port budgets in ns, the shift mode at 40 ns, the routing and
+supply layers, and the 3% drop limit. The RTL does not change, so the
+baseline and the ECO database stay as they are and are rebuilt by the same
+commands to the same final DEFs (``make release-defs``).
+
+=====================  ====================================================
+item                   120 MHz grade
+=====================  ====================================================
+netlist                the ECO's reference netlist (``make eco-synth``): the
+                       frozen RTL synthesized without the banned cells at the
+                       baseline's synthesis aim, 54,795 cells
+kit                    the updated kit of ``make kit`` at ss, tt and ff
+constraints            the same files by mode, with ``FSE_CLK_PERIOD`` set to
+                       8.33, which sets the ``clk`` period in ``func`` and the
+                       crossing and reset bound in both modes
+layout                 ``make fast`` into ``build/fast/``, by the flow's own
+                       stages with the settings of ``flow/fast/config.tcl``
+sign-off               ``signoff/fse_fast.toml`` on the updated kit's corners
+=====================  ====================================================
+
+The constraint files take the period from ``FSE_CLK_PERIOD`` and default to
+9.09 ns, so the 110 MHz builds read exactly the constraints that they were
+closed with. The hand-off copies of both files carry the build's period and
+bound as numbers.
+
+Budget at 8.33 ns
+~~~~~~~~~~~~~~~~~
+
+The period less the setup uncertainty, the scan flop's 1.18 ns of
+clock-to-output and setup, and the 5% derate leaves about 6.5 ns of logic, and
+about 5.9 ns with enable flops (1.82 ns of overhead). The five adder levels of
+a stage (6.0 ns) therefore fit between plain flops but not always between
+enable flops, and the clock tree and the wires must give back what they took
+at 9.09 ns. A macro read arrives about 4.7 ns after the rising edge (the
+falling edge at 4.17 ns and the derated 0.53 ns read), which leaves about
+2.9 ns to the capture flop. An input port leaves 4.7 ns to its first
+register, and an output 4.2 ns from its last.
+
+Each setup slack of the ECO database at 9.09 ns shrinks by 0.76 ns at
+8.33 ns. The paths that then fail or come close are the smoothing lanes'
+range weights and divider, the focus unit's reads of the energy macros, the
+frame input's row count into the resampler, and the ``m_pix_tready`` and
+``m_map_tready`` inputs to the output registers' enables. The grade is closed
+by laying the block out again at 8.33 ns, with repair aimed at the new period,
+and by the clock structure below, without a change of logic.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each clock runs down the same trunk as at 110 MHz, and the tree builder
+builds one tree below each trunk, macros and flops together, with the gated
+branches of the datapath units balanced against the free ones and a skew
+limit of 0.25 ns on the tree's own estimate, as at 110 MHz.
+
+The grade's goals are a ``clk`` skew at ss of at most 0.30 ns over all flops,
+and every SRAM clock pin within 0.30 ns of the flops' mean at ss, tt and ff,
+inside the 0.5 ns bound that stays. ``make fast-clock-report`` measures them
+on the updated kit at every corner, on extracted wires, and fails on a miss.
+The earliest flops are the control's, on free branches near the trunk's end,
+and the latest are the resampler's and the smoothing filter's, at the far
+ends of their gated branches.
+
+A balance step after the tree was tried: each leaf net whose pins arrived
+more than 0.04 ns from the mean on placement wires had its root buffer
+resized. It narrowed the spread on placement wires from 0.21 to 0.14 ns, but
+the routed skew moved between 0.29 and 0.43 ns from one small change to the
+next, because the routed arrivals of the control's leaves lay 0.12 ns further
+from the mean than their estimates, and the smaller root buffers took 58
+clock pins over the 150 ps slew limit at tt (``runs/fast-clock.rst``). The
+grade therefore keeps the tree as built.
+
+The tree's insertion delay is not a goal, but the top level balances its
+streams to the block's mean clock arrival, so the integration notes give the
+grade's latencies beside the ECO database's.
+
+Placement and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is placed as the 110 MHz builds are, by timing, with the read
+registers fenced at each macro and the macro channels kept free of logic.
+Guiding every unit to its row of the floorplan table was tried, and it cost
+4.8 ns of setup and left global routing badly over capacity at placement,
+because the table stretches the pipeline from the resampler to the map update
+over 2 mm of the central channel and pushes the glue logic and repair
+buffers out of the guided rows (``runs/fast-guides.rst``). The units
+therefore stand where the timing-driven placer puts them, which is close to
+the 110 MHz placement. The stream output registers stand at the east edge of
+the central channel, between rows 3 and 5, from where they drive their pins
+in the macro channels of rows 1, 4 and 5, and the macro channels keep only the
+read-register strips, buffers and wires.
+
+The utilization (cell area over the placeable core) is recorded after every
+stage by ``scripts/utilization.py``. The grade starts at 54.9%, as the
+110 MHz builds do, and must end at no more than 66%, since 68% is the last
+figure that routed clean on met1 to met4 on this kit.

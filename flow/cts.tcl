@@ -64,11 +64,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
   -sink_clustering_size $cts_cluster_size
 
-# Balance the branches of the tree, where a grade's settings name a script for it
-if {[info exists clock_balance]} {
-  source $clock_balance
-}
-
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1
 foreach mode $modes {
