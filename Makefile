@@ -36,7 +36,7 @@ early: $(LAYOUT_DIR)/4_place.def
 ci:
 	bash scripts/ci.sh
 
-# Rebuild every stage and the ECO, run the whole sign-off of each, then the project's own checks.
+# Rebuild every stage, the ECO and the 120 MHz grade, run the whole sign-off of each, then the project's own checks.
 # Give SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves the main figures,
 # and use make release for a release.
 SIGNOFF_ARGS ?=
@@ -44,17 +44,22 @@ signoff: final
 	signoff run signoff/fse.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; \
 	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) fast && signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast || status=1; \
 	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
-	  clock-report handoff eco-cells eco-clock-report eco-handoff && \
+	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-clock-report fast-handoff && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Record the main figures of each level in a run of its own, since the sign-off command records in
-# no release run, then rebuild nothing and judge both levels with the release bars and run the own checks
+# no release run, hold the rebuilt release 1.0 layouts to their final DEFs, then rebuild nothing and
+# judge every level with the release bars and run the own checks
 RECORD_GROUPS := bench,placement,slack,constrained,exceptions,sdc,power,size,routing,frozen,goals
 release: final
 	signoff run signoff/fse.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-full
 	$(MAKE) eco eco-synth
 	signoff run signoff/fse_eco.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-eco
+	$(MAKE) fast
+	signoff run signoff/fse_fast.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-fast
+	$(MAKE) release-defs
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # Hold the last layout stage to the flow's checks, less what the pending list names

@@ -89,3 +89,5 @@ reason = "the SRAM view limits its address and mask inputs to 0.04 ns, which no 
 # the grid is fed at the met5 straps' west and east ends, where the block's VDD and VSS pins stand
 [power]
 mode = "func"
+# the workload at the grade's period, ahead of the period that the command appends
+workload = "test=workload +period_ns=8.33"

@@ -3,11 +3,11 @@
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
 FAST_NETLIST := $(ECO_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl
+FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
-.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff signoff-fast
+.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff fast-utilization signoff-fast
 
 # Build the grade's layout from the ECO's reference netlist on the updated kit
 fast-place: $(eco_kit) $(FAST_NETLIST)
@@ -41,3 +41,9 @@ fast-handoff: fast
 # Judge the grade on the updated kit
 signoff-fast: fast eco-synth
 	signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast
+
+# Record the grade's utilization after every stage, and hold the last to 66%
+FAST_MAX_UTILIZATION := 66
+fast-utilization: fast
+	LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_KIT_DIR=$(ECO_KIT_DIR) python3 scripts/utilization.py \
+	  $(addprefix $(FAST_DIR)/,3_pdn.def 4_place.def 5_cts.def 6_route.def 6_antenna.def final.def) --max $(FAST_MAX_UTILIZATION)
