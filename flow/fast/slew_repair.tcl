@@ -16,26 +16,29 @@ proc load_slew {net} {
   return [tcl::mathfunc::max {*}$slews]
 }
 
-# Free the inputs that the functional mode holds by case analysis, since a held net shows no slew to the timer
-# although sign-off checks it
+# Measure every signal net's load slew with the functional mode's inputs held, then with them free.
+# A held net shows no slew to the timer, and so to the repairs, although sign-off checks it. Only the nets whose
+# slew the held inputs hide are repaired here, since the route stage repairs the rest with its own margin.
+set block [ord::get_db_block]
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    lappend signal_nets [get_nets [$net getName]]
+  }
+}
 set_mode func
+set held_slew [lmap net $signal_nets {load_slew $net}]
 foreach {port value} $routed_slew_held_ports {
   unset_case_analysis [get_ports $port]
 }
-
-# Find the signal nets whose loads see more slew than the limit, clock nets aside
-set block [ord::get_db_block]
 set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set sta_net [get_nets [$net getName]]
-  if {[load_slew $sta_net] > $routed_slew_limit} {
-    lappend slow_nets $sta_net
+foreach net $signal_nets held $held_slew {
+  set slew [load_slew $net]
+  if {$slew > $routed_slew_limit && $slew > $held + 0.001} {
+    lappend slow_nets $net
   }
 }
-puts "slew repair: [llength $slow_nets] nets over [format %.2f $routed_slew_limit] ns at ss"
+puts "slew repair: [llength $slow_nets] nets that the held inputs hide are over [format %.2f $routed_slew_limit] ns at ss"
 
 # Give each such net's driver the smallest larger size of its cell that brings the slew under the limit
 set resized {}
