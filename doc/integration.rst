@@ -2,11 +2,13 @@ Integration notes
 =================
 
 ``fse`` is delivered as one hardened block for the top level of the camera
-processor, in two builds of the same frozen RTL and outline. The baseline is
-signed off on the kit as installed. The ECO database is the baseline with the
-late kit update taken in by ECO, and it is signed off on the updated kit. Use
-the baseline with the installed kit and the ECO database with the updated
-kit, never one build's views with the other kit. The ports and their
+processor, in three builds of the same frozen RTL and outline. The baseline is
+signed off at 110 MHz on the kit as installed. The ECO database is the
+baseline with the late kit update taken in by ECO, and it is signed off at
+110 MHz on the updated kit. The 120 MHz grade is laid out afresh from the same
+RTL on the updated kit and signed off at 120 MHz there. Use the baseline with
+the installed kit and the other two with the updated kit, never one build's
+views with another kit. The ports and their
 behaviour are in the interface specification.
 
 Deliverables
@@ -19,6 +21,8 @@ baseline      installed               ``make handoff``             ``build/layou
 ECO database  updated (banned cells   ``make eco-handoff``         ``build/eco/handoff/``
               removed, wire
               capacitance raised)
+120 MHz       updated                 ``make fast-handoff``        ``build/fast/handoff/``
+grade
 ============  ======================  ===========================  ====================
 
 The updated kit is derived from the installed one by ``make kit``
@@ -36,23 +40,34 @@ LEF abstract                     ``fse_top.lef``
 netlist                          ``fse_top.v``
 placed and routed database       ``fse_top.def``
 Liberty at ss, ff and tt         ``fse_top_ss_100C_1v60.lib`` and the like
+Liberty of the shift mode        ``fse_top_shift_ss_100C_1v60.lib`` and the
+                                 like
 SPEF at ss, ff and tt            ``fse_top_ss_100C_1v60.spef`` and the like
 constraints                      ``fse_func.sdc``, ``fse_shift.sdc``
 pin orders                       ``west.pins``, ``east.pins``, ``north.pins``,
                                  ``south.pins``
 ===============================  ===========================================
 
-The two builds have the same outline, pins, pin orders and constraints, so
-you can swap one for the other in the top level's floorplan. Their netlists
-differ in the cells that the ECO swapped, resized or added. Both targets
-check that the views agree with each other and with the netlist's ports.
+The three builds have the same outline, pins, pin orders and constraint
+files, so you can swap one for another in the top level's floorplan. The
+netlists of the baseline and the ECO database differ in the cells that the
+ECO swapped, resized or added, and the grade has a placement and a netlist of
+its own. The constraint files take the ``clk`` period and the bound on the
+clock crossings and resets from ``FSE_CLK_PERIOD`` (9.09 ns when it is not
+set), and each hand-off carries copies with its build's value written in:
+9.09 ns for the baseline and the ECO database, 8.33 ns for the grade. Every
+target checks that the views agree with each other, with the netlist's ports
+and with the build's period.
 
 Each Liberty view is written in a session of its own, with that corner's
 extraction, from the functional constraints without their driving cell. The
 views carry the functional mode's 5% derate and the SRAM's 10%, so your
 timing must not derate the block again. The timing models leave out the
 clock-crossing bounds and the hold false paths, whose paths lie inside the
-block, and there is no model of the shift mode. The LEF abstract blocks every
+block. A second model at each corner, ``fse_top_shift_CORNER.lib``, is
+written in the same way from the shift mode's constraints (both clocks at
+40 ns, ``scan_mode`` held high), so that you can time the scan ports at the
+top level. The LEF abstract blocks every
 layer over the die, and the supply pins are the met5 straps' ends on the west
 and east edges.
 
@@ -95,7 +110,7 @@ when you share the limit out between the levels.
 Clocks
 ------
 
-``clk`` (9.09 ns) and ``ring_clk`` (40 ns) enter at the north edge and run
+``clk`` (9.09 ns, or 8.33 ns in the grade) and ``ring_clk`` (40 ns) enter at the north edge and run
 down a trunk in the central channel to the core's middle, where one tree for
 each clock starts. The two clocks are asynchronous to each other, and both
 run at 40 ns in the shift mode. Each stream port is registered, and its
@@ -113,6 +128,12 @@ baseline      ff      2.058 / 2.110 / 2.291      +0.040                       1.
 ECO database  ss      5.780 / 5.919 / 6.344      +0.215                       3.548 / 3.578 / 3.680
 ECO database  tt      3.199 / 3.281 / 3.531      +0.116                       1.994 / 2.010 / 2.062
 ECO database  ff      2.107 / 2.160 / 2.318      +0.072                       1.309 / 1.321 / 1.358
+120 MHz       ss      5.727 / 5.891 / 6.026      -0.162                       4.074 / 4.094 / 4.116
+grade
+120 MHz       tt      3.148 / 3.255 / 3.334      -0.106                       2.273 / 2.285 / 2.296
+grade
+120 MHz       ff      2.073 / 2.140 / 2.186      -0.067                       1.490 / 1.504 / 1.514
+grade
 ============  ======  =========================  ===========================  =========================
 
 The arrivals are without derates, from ``make clock-report`` and ``make
@@ -120,6 +141,20 @@ eco-clock-report`` in the release run (``runs/release-1.0.rst``), each build
 on its own kit. The SRAM clock pins lie within +0.48 ns (baseline) and
 +0.39 ns (ECO database) of the flops' mean at ss, and those figures rest on
 the SRAM's typical-only view, so they are estimates.
+
+The grade's figures come from ``make fast-clock-report`` on the layout of
+``runs/fast-signoff.rst``, on the updated kit. Its mean ``clk`` arrival is
+0.028 ns (ss), 0.026 ns (tt) and 0.020 ns (ff) earlier than the ECO
+database's, and its mean ``ring_clk`` arrival 0.516, 0.275 and 0.183 ns
+later, so if you balanced your streams to the ECO database you must take up
+those differences when you swap in the grade. The grade's SRAM clock pins lie
+within -0.072 to +0.112 ns of the flops' mean at ss (estimates, as above).
+
+The grade's ``clk`` skew at ss is 0.299 ns, against its goal of 0.30 ns. It
+is the tree builder's own balance, and a rebuild with any change to the
+grade's placement, tree or repairs can move it by up to 0.13 ns
+(``runs/fast-clock.rst``), so measure it again on any other build of the
+grade.
 
 Resets and scan
 ---------------

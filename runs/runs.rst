@@ -74,3 +74,37 @@ was the layout in ``build/layout``. Every scene meets timing
 there in the flow and at sign-off, the router leaves no violation, and the
 sign-off groups for electrical rules and antennas still fail, as its record
 tells.
+
+120 MHz grade
+-------------
+
+The grade's runs (``make fast``) are made from the ECO's reference netlist on
+the updated kit at 8.33 ns, in the same die. Slacks and utilization are
+counted as above, on the updated kit's rules, and the utilization comes from
+``scripts/utilization.py``. The skew column is ``clk`` at ss from the clock
+report (goal 0.30 ns). Runs named c were made from a script outside the
+repository on copies of f1's placement with the settings that
+``runs/fast-clock.rst`` gives, and the runs without a commit of their own were
+made from the working tree of the commit named, with the change that the
+record describes.
+
+======  =======  =======  ========  ========  =========  ========  ===  ===============  ========  ==========================================
+run     commit   reached  WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  utilization (%)  skew      sign-off groups
+======  =======  =======  ========  ========  =========  ========  ===  ===============  ========  ==========================================
+f1      eb24dfc  final    +0.129    0         +0.150     0         0    54.9 / 64.8      0.299     --
+f3      693fca9  place    -4.821    -3,812    +0.050     20,000    --   54.9 / --        --        --
+f4      35a395b  final    -0.070    -0.070    +0.136     0         0    54.9 / --        0.392     --
+f5      35a395b  final    +0.155    0         +0.116     0         0    54.9 / --        0.293     slack pass, clocks fail (slew at tt)
+f6      35a395b  final    +0.223    0         +0.122     0         0    54.9 / --        0.432     --
+f7      73a345a  final    +0.129    0         +0.150     0         0    54.9 / 64.8      0.299     whole sign-off: power, ir, electrical and
+                                                                                                   record fail
+f8      73a345a  final    +0.192    0         +0.126     0         0    54.9 / --        0.406     --
+f9      c44a523  final    +0.130    0         +0.150     0         0    54.9 / --        0.300     --
+f10     1de29a6  final    +0.129    0         +0.150     0         0    54.9 / 64.8      0.299     whole sign-off, see its record
+======  =======  =======  ========  ========  =========  ========  ===  ===============  ========  ==========================================
+
+f1 and f3 are ``runs/fast-guides.rst``, f4 to f6 and f8 with the c trials
+``runs/fast-clock.rst``, and f7, f9 and f10 ``runs/fast-signoff.rst``. The
+overflow of f3 is the count of routing cells over capacity that the check
+after placement printed, and its hold is the placed one at ff. f7 and f10 have the same layout up to the antenna stage,
+which in f10 also repairs the slew of the scan_mode net.
