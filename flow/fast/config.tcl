@@ -15,9 +15,9 @@ set die_width 1197.841
 set die_height 3593.121
 
 # Routed slew repair
-# Both modes hold scan_mode by case analysis, so the repairs see no slew on its net, and at 8.33 ns they swapped it
-# onto other gate pins behind chains of inv_1 that reached 1.8 ns of slew at ss. The antenna stage resizes the
-# drivers of such nets on the routed layout.
+# Both modes hold scan_mode by case analysis, so the repairs see no slew on its net, and at 8.33 ns they rebuffered
+# it with a chain of inv_1 that reached 1.8 ns of slew at ss. The antenna stage resizes the drivers of such nets
+# on the routed layout.
 set routed_slew_repair $flow_dir/fast/slew_repair.tcl
 set routed_slew_limit 0.60
 set routed_slew_held_ports {scan_mode 0 scan_en 0}
