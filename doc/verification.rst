@@ -150,9 +150,17 @@ flow checks              constraints, placement, supplies, routing and slack    
                          against the pending list
 clock report             SRAM clock pins within 0.5 ns of the flops' mean at    ``make clock-report``
                          ss, ff and tt; insertion delay and skew reported
-hand-off views           every view present, agreeing with the netlist's        ``make handoff``,
-                         ports, the die and the corner order of its delays      ``make eco-handoff``
+hand-off views           every view present, the shift models among them,       ``make handoff``,
+                         agreeing with the netlist's ports, the die, the        ``make eco-handoff``,
+                         corner order of its delays and the build's period      ``make fast-handoff``
 ECO cells                no banned cell left in the ECO layout                  ``make eco-cells``
 ECO clock report         the clock report's bounds on the ECO layout, with      ``make eco-clock-report``
                          the updated kit's views and extraction rules
+grade clock report       ``clk`` skew at most 0.30 ns and SRAM clock pins       ``make fast-clock-report``
+                         within 0.30 ns of the mean, on the updated kit
+grade utilization        cell area over the placeable core after each stage,    ``make fast-utilization``,
+                         at most 66% at the end                                 ``utilization-bad``
+release 1.0 layouts      the rebuilt baseline's and ECO's final DEFs equal      ``make release-defs``,
+                         release 1.0's sums                                     ``release-defs-bad``
 =======================  =====================================================  ===========================
+

@@ -52,6 +52,7 @@ step fast-place make fast-place
 step fast-floorplan make fast-floorplan
 step fast-early make fast-early
 step release-defs-bad make release-defs-bad
+step utilization-bad make utilization-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
