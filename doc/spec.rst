@@ -640,6 +640,14 @@ the central channel, between rows 3 and 5, from where they drive their pins
 in the macro channels of rows 1, 4 and 5, and the macro channels keep only the
 read-register strips, buffers and wires.
 
+The repairs see no slew on a net that a mode holds by case analysis, and at
+8.33 ns they strung the ``scan_mode`` net to the scan output gates with
+``inv_1`` cells whose slew sign-off found at 1.8 ns. The grade's antenna
+stage therefore times the routed layout once more with ``scan_mode`` and
+``scan_en`` freed, and gives the driver of each net whose slew they had
+hidden, and that is over 0.60 ns at ss (80% of the limit), the smallest
+larger size of its cell, with every other cell locked.
+
 The utilization (cell area over the placeable core) is recorded after every
 stage by ``scripts/utilization.py``. The grade starts at 54.9%, as the
 110 MHz builds do, and must end at no more than 66%, since 68% is the last
