@@ -57,6 +57,8 @@ cK      cI with the clock gates resized                    +0.214   +0.130   0.3
                                                                                         +0.164
 cJ      f8 with the clock gates resized                    +0.176   +0.161   0.297      -0.055 to
                                                                                         +0.147
+cL      f1 with each clock gate moved to the centroid of   +0.250   +0.148   0.888      -0.111 to
+        its flops before the tree                                                       +0.420
 ======  =================================================  =======  =======  =========  ==========
 
 The balance trials measured each leaf net on placement wires after the tree
@@ -83,6 +85,9 @@ the flow repeats it exactly, but any change of the placement, the tree or the
 repairs moves it by up to 0.13 ns either way. The f8 change that moved it (the
 scan_mode net kept from the repairs) was therefore taken back, and the slew
 on that net is repaired on the routed layout instead (``runs/fast-signoff.rst``).
-Bringing the gated and free branches to the same make-up, for example by
-placing each clock gate at the middle of its branch and driving the free
-branches through wire rather than chains of buffers, was not tried.
+Moving each clock gate to the middle of its flops before the tree (cL, from
+a copy of the clock tree stage outside the repository) made it far worse: the
+smoothing gate moved to the south end, and its branch then reached its flops
+and SRAMs up to 0.42 ns after the mean at ss. Driving the free branches
+through wire rather than chains of buffers, so that both kinds of branch have
+the same make-up, was not tried.

@@ -98,6 +98,19 @@ In ``shift`` every one of the five worst paths is a crossing from
 paths at ff (+0.153 to +0.165 ns) are single flop-to-flop stages from the
 blend and the smoothing lanes to their next registers, with no repair buffer.
 
+The 110 MHz baseline
+--------------------
+
+The grade's changes to the shared scripts (the constraint files' period
+setting, the hooks of the configuration and the antenna stage, the hand-off's
+shift models) left the baseline as it was. ``make release-defs`` rebuilt the
+baseline and the ECO and matched release 1.0's final DEFs, and a whole
+sign-off of the rebuilt baseline (``signoff run signoff/fse.toml``, 36
+minutes) ended with ``SIGNOFF PASS fse: 30 passed``, its record check among
+them (setup +0.246 ns, hold +0.168 ns, as in release 1.0). The ECO database
+had its constraint groups (sdc, exceptions, constrained) run alone, which
+passed.
+
 Not run
 -------
 
