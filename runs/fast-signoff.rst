@@ -107,9 +107,11 @@ shift models) left the baseline as it was. ``make release-defs`` rebuilt the
 baseline and the ECO and matched release 1.0's final DEFs, and a whole
 sign-off of the rebuilt baseline (``signoff run signoff/fse.toml``, 36
 minutes) ended with ``SIGNOFF PASS fse: 30 passed``, its record check among
-them (setup +0.246 ns, hold +0.168 ns, as in release 1.0). The ECO database
-had its constraint groups (sdc, exceptions, constrained) run alone, which
-passed.
+them (setup +0.246 ns, hold +0.168 ns, as in release 1.0). A whole sign-off of the
+rebuilt ECO database (``signoff run signoff/fse_eco.toml``, 36 minutes) ended
+with ``SIGNOFF PASS fse_eco: 31 passed``, record and frozen among them
+(setup +0.265 ns, hold +0.172 ns, 249 frozen cells moved or removed). Neither
+run used ``--release``.
 
 Not run
 -------
