@@ -160,6 +160,8 @@ grade clock report       ``clk`` skew at most 0.30 ns and SRAM clock pins       
                          within 0.30 ns of the mean, on the updated kit
 grade utilization        cell area over the placeable core after each stage,    ``make fast-utilization``,
                          at most 66% at the end                                 ``utilization-bad``
+grade cells              no banned cell in the grade's layout                   ``make fast-cells``
+                                                                                (``eco-cells-bad``)
 release 1.0 layouts      the rebuilt baseline's and ECO's final DEFs equal      ``make release-defs``,
                          release 1.0's sums                                     ``release-defs-bad``
 =======================  =====================================================  ===========================

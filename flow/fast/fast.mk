@@ -7,7 +7,7 @@ FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
-.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff fast-utilization utilization-bad signoff-fast
+.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff fast-utilization fast-cells utilization-bad signoff-fast
 
 # Build the grade's layout from the ECO's reference netlist on the updated kit
 fast-place: $(eco_kit) $(FAST_NETLIST)
@@ -47,6 +47,11 @@ FAST_MAX_UTILIZATION := 66
 fast-utilization: fast
 	LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_KIT_DIR=$(ECO_KIT_DIR) python3 scripts/utilization.py \
 	  $(addprefix $(FAST_DIR)/,3_pdn.def 4_place.def 5_cts.def 6_route.def 6_antenna.def final.def) --max $(FAST_MAX_UTILIZATION)
+
+# Hold the grade's layout to no cell that the updated kit bans, as eco-cells does the ECO's
+# (eco-cells-bad shows the count failing on banned cells)
+fast-cells: fast
+	python3 scripts/count_cells.py --freeze --limit 0 $(FAST_DIR)/final.def
 
 # Show that the utilization bound fails on an over-full layout
 utilization-bad:
