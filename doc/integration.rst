@@ -136,14 +136,15 @@ grade
 grade
 ============  ======  =========================  ===========================  =========================
 
-The arrivals are without derates, from ``make clock-report`` and ``make
-eco-clock-report`` in the release run (``runs/release-1.0.rst``), each build
-on its own kit. The SRAM clock pins lie within +0.48 ns (baseline) and
+The arrivals are without derates, from ``make clock-report``, ``make
+eco-clock-report`` and ``make fast-clock-report`` in the release 1.1 run
+(``runs/release-1.1.rst``), each build on its own kit; release 1.0's run
+gave the baseline and the ECO database the same figures. The SRAM clock pins lie within +0.48 ns (baseline) and
 +0.39 ns (ECO database) of the flops' mean at ss, and those figures rest on
 the SRAM's typical-only view, so they are estimates.
 
-The grade's figures come from ``make fast-clock-report`` on the layout of
-``runs/fast-signoff.rst``, on the updated kit. Its mean ``clk`` arrival is
+The released grade is the layout of ``runs/fast-signoff.rst`` (f10), on the
+updated kit. Its mean ``clk`` arrival is
 0.028 ns (ss), 0.026 ns (tt) and 0.020 ns (ff) earlier than the ECO
 database's, and its mean ``ring_clk`` arrival 0.516, 0.275 and 0.183 ns
 later, so if you balanced your streams to the ECO database you must take up

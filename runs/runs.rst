@@ -40,6 +40,8 @@ reset-tree rt7            6c6a532  final    +0.192    0         +0.168     0    
 reset-tree ECO on rt7     ef56dfb  eco      +0.190    0         +0.176     0         0    4.182       54.9 / --        slack, electrical, frozen, antenna pass
 release-1.0 baseline      8ca7a52  final    +0.192    0         +0.168     0         0    4.182       54.9 / 63.3      whole sign-off with --release: SIGNOFF PASS
 release-1.0 ECO           8ca7a52  eco      +0.190    0         +0.176     0         0    4.182       54.9 / 63.4      whole ECO sign-off with --release: SIGNOFF PASS
+release-1.1 baseline      c29cc2d  final    +0.192    0         +0.168     0         0    4.182       54.9 / 63.2      whole sign-off with --release: SIGNOFF PASS
+release-1.1 ECO           c29cc2d  eco      +0.190    0         +0.176     0         0    4.182       54.9 / 63.4      whole ECO sign-off with --release: SIGNOFF PASS
 ========================  =======  =======  ========  ========  =========  ========  ===  ==========  ===============  =======================================
 
 The closed-channel runs were made from the working tree of 1779c96 with the
@@ -59,7 +61,10 @@ antenna miss is the one net that the antenna stage of 1041dcd then buffered.
 
 The release-1.0 runs are ``runs/release-1.0.rst``: the layout of the
 baseline is the same as rt7's, placement for placement, and the ECO the same
-as the last ECO trial on rt7.
+as the last ECO trial on rt7. The release-1.1 runs are ``runs/release-1.1.rst``: their final DEFs are
+release 1.0's byte for byte, so the flow's slacks are release 1.0's. Their
+final utilization was counted by ``scripts/utilization.py``, which gives
+63.2% for the baseline's final DEF, where release 1.0's row gives 63.3%.
 
 The reset-tree runs are the trials of ``runs/reset-tree.rst``, each made
 from the working tree of the commit named, with the changes that the record
@@ -101,9 +106,12 @@ f7      73a345a  final    +0.129    0         +0.150     0         0    54.9 / 6
 f8      73a345a  final    +0.192    0         +0.126     0         0    54.9 / --        0.406     --
 f9      c44a523  final    +0.130    0         +0.150     0         0    54.9 / --        0.300     --
 f10     1de29a6  final    +0.129    0         +0.150     0         0    54.9 / 64.8      0.299     whole sign-off, see its record
+rel1.1  c29cc2d  final    +0.129    0         +0.150     0         0    54.9 / 64.8      0.299     whole sign-off with --release: SIGNOFF
+                                                                                                   PASS
 ======  =======  =======  ========  ========  =========  ========  ===  ===============  ========  ==========================================
 
-f1 and f3 are ``runs/fast-guides.rst``, f4 to f6 and f8 with the c trials
+rel1.1 is the grade's layout in the release 1.1 run (``runs/release-1.1.rst``),
+byte for byte the same final DEF and pictures as f10. f1 and f3 are ``runs/fast-guides.rst``, f4 to f6 and f8 with the c trials
 ``runs/fast-clock.rst``, and f7, f9 and f10 ``runs/fast-signoff.rst``. The
 overflow of f3 is the count of routing cells over capacity that the check
 after placement printed, and its hold is the placed one at ff. f7 and f10 have the same layout up to the antenna stage,
