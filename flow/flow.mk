@@ -10,7 +10,7 @@ layout_stamps := $(LAYOUT_DIR)/stamps
 layout_logs := $(LAYOUT_DIR)/logs
 include tools/layout.mk
 
-.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad clock-report clock-report-bad handoff handoff-bad layout-clean FORCE
+.PHONY: floorplan place cts route final check-floorplan check-floorplan-bad unit-rows-bad clock-report clock-report-bad handoff handoff-bad layout-clean FORCE
 FORCE:
 
 # Content stamps, rewritten only when a file's sum changes
@@ -74,7 +74,7 @@ floorplan: $(call stage_db,3_pdn)
 place: $(call stage_db,4_place)
 cts: $(call stage_db,5_cts)
 route: $(call stage_db,6_route)
-final: $(LAYOUT_DIR)/final.gds $(layout_pictures) $(LAYOUT_DIR)/reports/units_place.png
+final: $(LAYOUT_DIR)/final.gds $(layout_pictures) $(LAYOUT_DIR)/reports/units_place.png $(LAYOUT_DIR)/reports/unit_rows.txt
 
 # List the gate pins that the open antenna check finds over the rules on the routed layout
 $(antenna_list): $(call stamp,$(call stage_db,6_route)) $(call stamp,flow/antenna_list.tcl) $(call stamp,flow/config.tcl)
@@ -107,6 +107,13 @@ $(LAYOUT_DIR)/reports/units_place.png: $(call stage_db,4_place) scripts/unit_pic
 	  --lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  --out $@
 
+# Count each unit's placed cells by macro row
+unit_rows_reports := $(addprefix $(LAYOUT_DIR)/reports/,unit_rows.txt unit_rows.rst)
+$(unit_rows_reports) &: $(call stage_db,4_place) scripts/unit_rows.py scripts/unit_picture.py $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+	@mkdir -p $(@D)
+	python3 scripts/unit_rows.py --def $(LAYOUT_DIR)/4_place.def --lef $(LAYOUT_DIR)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --out $(LAYOUT_DIR)/reports/unit_rows.txt --rst $(LAYOUT_DIR)/reports/unit_rows.rst
+
 # Hold the layout to the floorplan and scan targets
 check-floorplan: $(call stage_db,4_place)
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(LAYOUT_DIR)/4_place.def
@@ -116,6 +123,17 @@ check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad/bad.def --placed tests/cases/floorplan_bad/bad.def --pins tests/cases/floorplan_bad; \
 	then echo "check-floorplan-bad: the check passed a broken floorplan"; exit 1; \
 	else echo "check-floorplan-bad: the check failed as it must"; fi
+
+# Show that the row report fails on a missing SRAM and on a component with no y
+unit_rows_case := tests/cases/unit_rows_bad
+unit_rows_bad = output=$$(python3 scripts/unit_rows.py --def $(unit_rows_case)/$(1).def --lef $(unit_rows_case)/sram.lef --out /dev/null); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "unit-rows-bad: the report passed $(1).def"; exit 1; fi; \
+	if ! grep -q '^unit_rows: FAIL .*$(2)' <<< "$$output"; then echo "unit-rows-bad: no failure names the defect of $(1).def"; exit 1; fi
+unit-rows-bad:
+	@$(call unit_rows_bad,missing_sram,13 SRAMs)
+	@$(call unit_rows_bad,bad_component,cannot read component .*u_ring.count_reg)
+	@echo "unit-rows-bad: the report failed on both DEFs as it must"
 
 # Measure the clock trees of the routed layout at every corner
 clock_report_tool = $(call layout_run,{log},scripts/clock_report.tcl)
