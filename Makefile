@@ -11,7 +11,8 @@ include flow/fast/fast.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants release-defs release-defs-bad
+.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants release-defs release-defs-bad \
+  power-breakdown fast-power power-breakdown-bad
 
 # Hold the reference model to its hand-computed values and the cases to the model
 model-check:
@@ -61,6 +62,35 @@ release: final
 	signoff run signoff/fse_fast.toml -j 8 --record --only $(RECORD_GROUPS) --out $(SIGNOFF_OUT)/record-fast
 	$(MAKE) release-defs
 	$(MAKE) signoff SIGNOFF_ARGS=--release
+
+# Break each build's workload power at tt down by part, from a sign-off power run of its own on each
+POWER_OUT := $(SIGNOFF_OUT)/power
+POWER_ALLOWANCE_MW := 5.0
+power_levels := fse fse_eco fse_fast
+power-breakdown: final eco eco-synth fast
+	@mkdir -p build/power
+	for level in $(power_levels); do \
+	  signoff run signoff/$$level.toml -j 4 --only power --out $(POWER_OUT)/$$level > build/power/$$level.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 $(addprefix build/power/,$(addsuffix .log,$(power_levels))); exit $$status
+	python3 scripts/power_breakdown.py $(foreach level,$(power_levels),$(level)=$(POWER_OUT)/$(level)) \
+	  --macro-allowance-mw $(POWER_ALLOWANCE_MW) --out build/power/breakdown.txt --rst build/power/breakdown.rst
+
+# Break the grade's workload power down alone, for a trial of the grade
+fast-power: fast eco-synth
+	@mkdir -p build/power
+	signoff run signoff/fse_fast.toml -j 8 --only power --out $(POWER_OUT)/fse_fast
+	python3 scripts/power_breakdown.py fse_fast=$(POWER_OUT)/fse_fast \
+	  --macro-allowance-mw $(POWER_ALLOWANCE_MW) --out build/power/fast.txt --rst build/power/fast.rst
+
+# Show that the breakdown fails on a power table with an unreadable line
+power-breakdown-bad:
+	@output=$$(python3 scripts/power_breakdown.py bad=tests/cases/power_breakdown_bad --macro-allowance-mw $(POWER_ALLOWANCE_MW) --out /dev/null); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "power-breakdown-bad: the breakdown passed a bad table"; exit 1; fi; \
+	if ! grep -q '^power_breakdown: FAIL .*instances.tsv:4: a power that is not a number' <<< "$$output"; then \
+	  echo "power-breakdown-bad: no failure names the unreadable line"; exit 1; fi; \
+	echo "power-breakdown-bad: the breakdown failed on the bad table as it must"
 
 # Hold the last layout stage to the flow's checks, less what the pending list names
 LAYOUT_CHECK_STAGE ?= 6_route

@@ -40,6 +40,7 @@ step scan-sim-bad make scan-sim-bad
 step reset-x-placed make reset-x-placed
 step floorplan-bad make check-floorplan-bad
 step unit-rows-bad make unit-rows-bad
+step power-breakdown-bad make power-breakdown-bad
 step clock-report make clock-report
 step clock-report-bad make clock-report-bad
 step handoff make handoff
