@@ -140,15 +140,24 @@ clock_report_tool = $(call layout_run,{log},scripts/clock_report.tcl)
 clock-report: $(call stage_db,final)
 	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --out $(LAYOUT_DIR)/clock_report
 
-# Show that the clock report fails on an SRAM clocked late
+# Show that the clock report fails on an SRAM clocked late, and on clock pin slews over the bound.
+# The slew run lifts the SRAM offset bound, so that the slew bound is the only one left to fail.
+clock_bad_report = python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) \
+	  --netlist tests/cases/clock_bad/clock_bad.v --top clock_bad --sdc tests/cases/clock_bad/clock_bad.sdc --clocks clk
 clock-report-bad: $(views)
 	@mkdir -p $(LAYOUT_DIR)/clock_report_bad
-	@python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) \
-	  --netlist tests/cases/clock_bad/clock_bad.v --top clock_bad --sdc tests/cases/clock_bad/clock_bad.sdc --clocks clk \
-	  --out $(LAYOUT_DIR)/clock_report_bad | tee $(LAYOUT_DIR)/clock_report_bad/report.txt; status=$${PIPESTATUS[0]}; \
+	@$(clock_bad_report) --out $(LAYOUT_DIR)/clock_report_bad | tee $(LAYOUT_DIR)/clock_report_bad/report.txt; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for a missed bound, got $$status"; exit 1; fi; \
 	if ! grep -q '^FAIL .*SRAM pin memory/clk0 ' $(LAYOUT_DIR)/clock_report_bad/report.txt; then echo "clock-report-bad: no failure names memory/clk0"; exit 1; fi; \
 	echo "clock-report-bad: the check failed on the late SRAM clock as it must"
+	@mkdir -p $(LAYOUT_DIR)/clock_report_bad_slew
+	@$(clock_bad_report) --corners typical --max-macro-offset 100 --max-pin-slew 0.001 \
+	  --out $(LAYOUT_DIR)/clock_report_bad_slew | tee $(LAYOUT_DIR)/clock_report_bad_slew/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for a missed slew bound, got $$status"; exit 1; fi; \
+	if ! grep -q '^FAIL typical clk: SRAM pin memory/clk0 has a slew of ' $(LAYOUT_DIR)/clock_report_bad_slew/report.txt; then \
+	  echo "clock-report-bad: no slew failure names memory/clk0"; exit 1; fi; \
+	if grep '^FAIL ' $(LAYOUT_DIR)/clock_report_bad_slew/report.txt | grep -qv ' slew '; then echo "clock-report-bad: a failure other than the slew bound"; exit 1; fi; \
+	echo "clock-report-bad: the check failed on the clock pin slew as it must"
 
 # Write the views for chip integration, one corner a session, and check them
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff

@@ -2,6 +2,7 @@
 """Clock tree report of the routed layout"""
 
 import argparse
+import math
 import os
 import shlex
 import subprocess
@@ -15,7 +16,8 @@ CORNERS = {
     "fast": ("ff_n40C_1v95", "min"),
     "typical": ("tt_025C_1v80", "nom"),
 }
-COLUMNS = ["corner", "clock", "kind", "pin", "cell", "source", "early", "late", "port"]
+COLUMNS = ["corner", "clock", "kind", "pin", "cell", "source", "early", "late", "port", "slew"]
+SLEW_CORNER = "typical"
 QUIET_PORTS = "rst_n ring_rst_n scan_in* scan_out* scan_en scan_mode"
 SHOWN = 10
 
@@ -98,13 +100,15 @@ def read_arrivals(tsv, corner):
         row = dict(zip(COLUMNS, fields))
         if row["corner"] != corner or row["kind"] not in ("register", "macro") or row["port"] not in ("-", "in", "out", "both"):
             raise Unmeasured(f"unparsed line {number} of {tsv}: {line!r}")
-        for key in ("early", "late"):
+        for key in ("early", "late", "slew"):
             if row[key] == "-":
                 row[key] = None
                 continue
             try:
                 row[key] = float(row[key])
             except ValueError:
+                raise Unmeasured(f"unparsed line {number} of {tsv}: {line!r}")
+            if not math.isfinite(row[key]) or (key == "slew" and row[key] < 0):
                 raise Unmeasured(f"unparsed line {number} of {tsv}: {line!r}")
         rows.append(row)
     return rows
@@ -117,6 +121,34 @@ def report_over(failures, label, kind, rows, mean, bound):
                                  f"{row['late'] - mean:+.4f} ns from the registers' mean, over the {bound:.3f} ns bound"))
     if len(rows) > SHOWN:
         failures.append((MISSED, f"{label}: {len(rows) - SHOWN} more {kind}s over the {bound:.3f} ns bound"))
+
+
+def pin_kind(row):
+    return "SRAM pin" if row["kind"] == "macro" else "register pin"
+
+
+def judge_slews(args, corner, label, pins, failures):
+    worst = max(pins, key=lambda row: row["slew"])
+    notes = []
+    over = []
+    if args.max_pin_slew is not None:
+        over = sorted((row for row in pins if row["slew"] > args.max_pin_slew), key=lambda row: -row["slew"])
+        judged = "" if corner == SLEW_CORNER else f", judged at {SLEW_CORNER} only"
+        notes.append(f"{len(over)} of {len(pins)} over the {args.max_pin_slew:.3f} ns bound{judged}")
+    if args.pin_slew_aim is not None:
+        aimed = sum(row["slew"] > args.pin_slew_aim for row in pins)
+        notes.append(f"{aimed} over the {args.pin_slew_aim:.3f} ns aim")
+    shown = f"   ({', '.join(notes)})" if notes else ""
+    print(f"  {'largest pin slew':<22} {worst['slew']:>12.3f}   {worst['pin']}{shown}")
+    if corner != SLEW_CORNER:
+        return
+
+    # List the worst pins over the bound
+    for row in over[:SHOWN]:
+        failures.append((MISSED, f"{label}: {pin_kind(row)} {row['pin']} has a slew of {row['slew']:.3f} ns, "
+                                 f"over the {args.max_pin_slew:.3f} ns bound"))
+    if len(over) > SHOWN:
+        failures.append((MISSED, f"{label}: {len(over) - SHOWN} more clock pins over the {args.max_pin_slew:.3f} ns slew bound"))
 
 
 def judge_clock(args, corner, clock, rows, failures, offsets):
@@ -141,6 +173,11 @@ def judge_clock(args, corner, clock, rows, failures, offsets):
     print(f"  {'registers':<22} {len(times):>6}   min {min(times):.3f}   mean {mean:.3f}   max {max(times):.3f}   skew {skew:.3f}")
     if args.max_skew is not None and skew > args.max_skew:
         failures.append((MISSED, f"{label}: register skew {skew:.3f} ns is over the {args.max_skew:.3f} ns bound"))
+
+    # Take the slews of the clock's own pins, once for each pin
+    pins = {row["pin"]: row for row in registers + macros}
+    if all(row["slew"] is not None for row in pins.values()):
+        judge_slews(args, corner, label, list(pins.values()), failures)
 
     # Compare the SRAM clock pins and the port registers with the registers' mean
     ports = [row for row in registers if row["port"] != "-"]
@@ -173,6 +210,11 @@ def judge_corner(args, corner, rows, failures, offsets):
         if row["clock"] == "-" or row["late"] is None:
             failures.append((UNMEASURED, f"{corner}: SRAM pin {row['pin']} has no clock arrival"))
 
+    # Check that every clock pin has a slew
+    unslewed = sorted({row["pin"] for row in rows if row["slew"] is None})
+    if unslewed:
+        failures.append((UNMEASURED, f"{corner}: {len(unslewed)} clock pins without a slew, first {unslewed[0]}"))
+
     # Show that the arrivals carry no derate, where early and late would differ
     spread = max((row["late"] - row["early"] for row in rows if row["late"] is not None), default=0.0)
     print(f"{corner}: arrivals in ns from the clock edge, without the constraints' derates "
@@ -183,6 +225,12 @@ def judge_corner(args, corner, rows, failures, offsets):
     others = sorted({row["clock"] for row in rows} - set(args.clocks) - {"-"})
     if others:
         print(f"{corner}: clocks not reported: {' '.join(others)}")
+
+    # Close the corner with its largest pin slew
+    slewed = [row for row in rows if row["slew"] is not None]
+    if slewed and not unslewed:
+        worst = max(slewed, key=lambda row: row["slew"])
+        print(f"{corner}: largest clock pin slew {worst['slew']:.3f} ns, {pin_kind(worst)} {worst['pin']}")
 
 
 def main():
@@ -200,9 +248,13 @@ def main():
     parser.add_argument("--quiet-ports", default=QUIET_PORTS, help="ports that mark no port register")
     parser.add_argument("--max-macro-offset", type=float, default=0.5)
     parser.add_argument("--max-skew", type=float)
+    parser.add_argument("--max-pin-slew", type=float, metavar="NS", help=f"clock pin slew bound, judged at {SLEW_CORNER}")
+    parser.add_argument("--pin-slew-aim", type=float, metavar="NS", help="clock pin slew aim, reported and never judged")
     args = parser.parse_args()
     if args.netlist and not args.top:
         parser.error("--netlist needs --top")
+    if args.max_pin_slew is not None and SLEW_CORNER not in args.corners:
+        parser.error(f"--max-pin-slew is judged at {SLEW_CORNER}, which --corners leaves out")
     if "PDK_ROOT" not in os.environ:
         print("clock_report: PDK_ROOT is not set")
         return UNMEASURED

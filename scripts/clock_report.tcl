@@ -78,6 +78,19 @@ proc arrivals {pin} {
   return $found
 }
 
+# Take the larger of the rise and fall slews at a pin, or - where the tool gives no number
+proc pin_slew {pin} {
+  set slews {}
+  foreach property {slew_max_rise slew_max_fall} {
+    if {[catch {get_property $pin $property} value] || ![string is double -strict $value]} {
+      puts "clock_report: no $property at [get_full_name $pin]: $value"
+      return -
+    }
+    lappend slews $value
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
 # Take the edge times of each clock in time units
 foreach clock $clocks {
   set name [get_name $clock]
@@ -132,10 +145,10 @@ if {[llength $outputs]} {
 }
 puts "clock_report: [llength $inputs] input and [llength $outputs] output ports timed for port registers"
 
-# Write one line for each register clock pin and each source edge that triggers it
+# Write one line for each register clock pin and each source edge that triggers it, with the pin's slew
 set tsv_file [setting CLOCK_REPORT_TSV]
 set out [open $tsv_file w]
-puts $out [join {corner clock kind pin cell source early late port} "\t"]
+puts $out [join {corner clock kind pin cell source early late port slew} "\t"]
 set register_count 0
 foreach clock $clocks {
   set name [get_name $clock]
@@ -162,19 +175,21 @@ foreach clock $clocks {
       if {[info exists port_side($instance_name,out)]} {
         set side [expr {$side eq "" ? "out" : "both"}]
       }
-      puts $out [join [list $corner $name register [get_full_name $pin] [get_property $instance ref_name] $source $early $late [expr {$side eq "" ? "-" : $side}]] "\t"]
+      set port [expr {$side eq "" ? "-" : $side}]
+      puts $out [join [list $corner $name register [get_full_name $pin] [get_property $instance ref_name] $source $early $late $port [pin_slew $pin]] "\t"]
       incr register_count
     }
   }
 }
 
-# Write the rising arrival at each SRAM clock pin, from every clock that reaches it
+# Write the rising arrival at each SRAM clock pin, from every clock that reaches it, and the pin's slew
 set sram_master [setting CLOCK_REPORT_SRAM_MASTER]
 set macro_count 0
 foreach instance [get_cells -quiet -filter "ref_name == $sram_master" *] {
   foreach port {clk0 clk1} {
     set pin [get_pins [get_full_name $instance]/$port]
     set times [arrivals $pin]
+    set slew [pin_slew $pin]
     set written 0
     dict for {name sources} $times {
       dict for {source edges} $sources {
@@ -184,12 +199,12 @@ foreach instance [get_cells -quiet -filter "ref_name == $sram_master" *] {
         lassign [dict get $edges rise] early late
         set early [expr {$early - $edge_time($name,$source)}]
         set late [expr {$late - $edge_time($name,$source)}]
-        puts $out [join [list $corner $name macro [get_full_name $pin] $sram_master $source $early $late -] "\t"]
+        puts $out [join [list $corner $name macro [get_full_name $pin] $sram_master $source $early $late - $slew] "\t"]
         set written 1
       }
     }
     if {!$written} {
-      puts $out [join [list $corner - macro [get_full_name $pin] $sram_master - - - -] "\t"]
+      puts $out [join [list $corner - macro [get_full_name $pin] $sram_master - - - - $slew] "\t"]
     }
     incr macro_count
   }

@@ -27,12 +27,15 @@ fast-floorplan: fast-place
 fast-early: fast-place
 	signoff run signoff/fse_fast.toml --early $(FAST_DIR)/4_place.def --out $(SIGNOFF_OUT)/fast-early
 
-# Measure the grade's clock trees on the updated kit at every corner, against the grade's skew goals
+# Measure the grade's clock trees on the updated kit at every corner, against the grade's skew goals and the clock pin slew limit at tt
 FAST_MAX_SKEW := 0.30
 FAST_MAX_MACRO_OFFSET := 0.30
+FAST_MAX_PIN_SLEW := 0.150
+FAST_PIN_SLEW_AIM := 0.135
 fast-clock-report: fast
 	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
-	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --out $(FAST_DIR)/clock_report
+	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --max-pin-slew $(FAST_MAX_PIN_SLEW) --pin-slew-aim $(FAST_PIN_SLEW_AIM) \
+	  --out $(FAST_DIR)/clock_report
 
 # Write the grade's views for chip integration on the updated kit, and check them
 fast-handoff: fast
