@@ -8,7 +8,7 @@ SYNTH_DONT_USE ?=
 EQCHECK_DIR := build/eqcheck
 CELLS_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: synth equiv equiv-layout cells synth-settings eco-synth
+.PHONY: synth equiv equiv-layout cells synth-settings eco-synth fast-synth fast-equiv fast-equiv-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -37,6 +37,36 @@ $(ECO_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcar
 	rm -f $@
 	bash -f -o pipefail -c 'gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(ECO_BANNED) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
 	python3 scripts/count_cells.py --freeze --limit 0 $@ | tee $(ECO_SYNTH_DIR)/cell_counts.txt
+
+# Synthesize the frozen RTL for the 120 MHz grade as the ECO's reference netlist is, with each register that has an
+# enable mapped to a plain flop behind a multiplexer. A clock edge costs the enable flop's clock pin 25% more energy
+# than a plain flop's, and these registers see about half the grade's clock edges.
+FAST_SYNTH_DIR := build/fast-synth
+FAST_SYNTH_DONT_USE := sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+fast-synth: $(FAST_SYNTH_DIR)/fse_top.v
+$(FAST_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcard rtl/*.sv)
+	mkdir -p $(FAST_SYNTH_DIR)
+	rm -f $@
+	bash -f -o pipefail -c 'gatesyn --run-record $(FAST_SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(FAST_SYNTH_DIR) $(SYNTH_SDC) $(ECO_BANNED) $(FAST_SYNTH_DONT_USE) 2>&1 | tee $(FAST_SYNTH_DIR)/synth.log'
+	python3 scripts/count_cells.py --freeze --limit 0 $@ | tee $(FAST_SYNTH_DIR)/cell_counts.txt
+
+# Prove the grade's netlist against the RTL
+fast-equiv: $(FAST_SYNTH_DIR)/fse_top.v
+	mkdir -p $(EQCHECK_DIR)/fast
+	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse_fast.yaml > $(EQCHECK_DIR)/fse_fast.yaml
+	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse_fast.yaml
+	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/fast/eqcheck.log
+
+# Prove the grade's layout netlist, with its scan chains and clock gate copies, against the RTL in functional mode
+FAST_LAYOUT_NETLIST ?= build/fast/final.v
+fast-equiv-layout: $(FAST_LAYOUT_NETLIST)
+	mkdir -p $(EQCHECK_DIR)/fast-layout
+	gatesyn ref --top fse_top --lib $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --remove-port scan_out -f $(SYNTH_LIST) -o $(EQCHECK_DIR)/fast-layout/ref.v
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^\s*scan_out,\s*\n//m; s/\boutput\s*\[8:0\]\s*scan_out;/wire [8:0] scan_out;/' $(FAST_LAYOUT_NETLIST) > $(EQCHECK_DIR)/fast-layout/fse_top.v
+	! grep -q '^ *output .*scan_out;' $(EQCHECK_DIR)/fast-layout/fse_top.v
+	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse_fast_layout.yaml > $(EQCHECK_DIR)/fse_fast_layout.yaml
+	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse_fast_layout.yaml
+	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/fast-layout/eqcheck.log
 
 # Prove the netlist against the RTL from the real build folder, since eqcheck refuses paths through links
 equiv: $(SYNTH_NETLIST)
