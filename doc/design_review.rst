@@ -6,8 +6,8 @@ and were given only the requirements and the plan. Each row below is a fault
 that they showed with a failing case. The plan was then changed as the fix
 column says, and the last column names the testbench run (``+test=NAME`` of
 ``fse_tb``) or the layout run that covers the row. A second reading of the plan
-later gave rows S1 to S4, and a review of the plan for the 120 MHz grade gave
-rows G1 to G5.
+later gave rows S1 to S4, a review of the plan for the 120 MHz grade gave
+rows G1 to G5, and a review of the grade's power recovery gave rows P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,64 @@ rows G1 to G5.
        and wires.
      - the grade's worst paths at ss from sign-off, with the ``tready``
        paths listed; the router's DRC and overflow
+   * - P1
+     - The builds' power is taken at different periods (ECO database
+       162.9 mW at 9.09 ns, grade 172.9 mW at 8.33 ns), and 70 mW of each
+       is the fixed 5 mW a SRAM. A breakdown in mW blames the layout for the
+       clock rate, and levers sized against the grade's own excess (about
+       1.5 mW) cannot reach 10 mW.
+     - serious
+     - The task is stated against the power outside the allowance and the
+       SRAMs. Every breakdown also gives energy over the workload
+       (``workload_energy_nj``), and each lever's expected saving is set
+       against the 10 mW before it is tried.
+     - ``make power-breakdown`` on the three release 1.1 builds
+       (``runs/power-breakdown-1.1.rst``), and the same breakdown in every
+       trial record of ``runs/fast-power.rst``
+   * - P2
+     - Fewer or smaller clock buffers run into the 150 ps clock pin slew
+       limit at tt, which the flow and the clock report did not measure.
+       Trial f5 of release 1.1 put 58 pins at 163 ps.
+     - serious
+     - The clock report measures the clock pin slew at every corner and
+       fails the grade above 150 ps at tt. The new tree is designed to
+       135 ps.
+     - ``make fast-clock-report`` in every trial and in the release run,
+       and sign-off's ``electrical`` and ``clocks`` checks
+   * - P3
+     - A skew goal of 0.27 ns fails release 1.1's own layout (0.299 ns), so
+       the fallback of keeping the best layout that signs off would have
+       none, and 0.03 ns cannot absorb the 0.13 ns that single changes moved
+       the skew.
+     - serious
+     - The goal stays 0.30 ns, and 0.27 ns is the tree's design aim. The
+       clock report runs after every change, sizing included.
+     - ``make fast-clock-report`` in every trial and in the release run
+   * - P4
+     - Post-route downsizing sees the nets held by case analysis
+       (``scan_mode``, ``scan_en``) as unconstrained and shrinks their
+       drivers first, which gave 1.8 ns of slew in release 1.1's trial f7. A
+       check against the bare 0.75 ns limit drops the 20% slew margin, smaller
+       drivers after the last antenna repair may leave antenna violations,
+       and a clock gate copy adds a load to the held ``scan_mode`` net.
+     - serious
+     - Downsizing runs before the routed slew repair, times both modes with
+       the held inputs freed, leaves held, don't-touch, clock and
+       ``scan_en`` nets alone and keeps the 0.60 ns routed slew aim. The
+       antenna repair and check and the clock report run after it.
+     - sign-off's ``electrical`` and ``antenna`` checks on the recovered
+       layout, and the slew of the ``scan_mode`` and ``scan_en`` nets in the
+       trial record
+   * - P5
+     - A guide that moves the focus unit's 5 x 5 sum to rows 4 and 5 takes
+       the rows of the control, the ring node and the output registers,
+       whose ``m_pix_tready`` path is the grade's worst. Trial f3 of release
+       1.1 showed the same.
+     - serious
+     - A guide is judged on the whole design at placement (worst and total
+       slack, the port paths, the cells outside the units), and no guide's
+       region takes the output register strip or the control.
+     - the placement record of each guide trial in ``runs/fast-power.rst``
 
 Minor points taken into the plan: the runner-up code is the best code without
 its lowest bit, so a demoted best keeps its order; each stripe has a
