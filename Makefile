@@ -47,7 +47,8 @@ signoff: final
 	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) fast && signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast || status=1; \
 	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
-	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-cells fast-clock-report fast-handoff && \
+	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-cells fast-clock-report fast-handoff \
+	  fast-equiv fast-equiv-layout && \
 	FREEZE=1 $(MAKE) cells && exit $$status
 
 # Record the main figures of each level in a run of its own, since the sign-off command records in
@@ -77,7 +78,7 @@ power-breakdown: final eco eco-synth fast
 	  --macro-allowance-mw $(POWER_ALLOWANCE_MW) --out build/power/breakdown.txt --rst build/power/breakdown.rst
 
 # Break the grade's workload power down alone, for a trial of the grade
-fast-power: fast eco-synth
+fast-power: fast
 	@mkdir -p build/power
 	signoff run signoff/fse_fast.toml -j 8 --only power --out $(POWER_OUT)/fse_fast
 	python3 scripts/power_breakdown.py fse_fast=$(POWER_OUT)/fse_fast \

@@ -67,6 +67,11 @@ if {[llength $pins] > 0} {
 }
 check_antennas -report_file $report_dir/antenna_check.rpt
 
+# Balance the routed clock tree, where a grade's settings ask for it
+if {[info exists routed_clock_balance]} {
+  source $routed_clock_balance
+}
+
 # Repair the slew of routed nets that the repairs left over, where a grade's settings ask for it
 if {[info exists routed_slew_repair]} {
   source $routed_slew_repair

@@ -5,7 +5,7 @@ patience = 3
 
 [vars]
 layout = "build/fast"
-synth = "build/eco/synth"
+synth = "build/fast-synth"
 kit = "build/eco/kit"
 
 [files]

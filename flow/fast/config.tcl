@@ -21,3 +21,14 @@ set die_height 3593.121
 set routed_slew_repair $flow_dir/fast/slew_repair.tcl
 set routed_slew_limit 0.60
 set routed_slew_held_ports {scan_mode 0 scan_en 0}
+
+# Routed clock balance
+# Size the clock cells of clk on the extracted routed wires, since the tree's own balance on placement wires left a
+# skew of 0.35 ns at ss once routed.
+set routed_clock_balance $flow_dir/fast/clock_balance.tcl
+set clock_balance_sizes {sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16} sky130_fd_sc_hd__sdlclkp_ {1 2 4}}
+set clock_balance_delays {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set clock_balance_rounds 4
+set clock_balance_window 0.03
+set clock_balance_slew 0.22
+set clock_balance_most_pins 1500

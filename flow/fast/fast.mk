@@ -2,8 +2,8 @@
 
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
-FAST_NETLIST := $(ECO_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl
+FAST_NETLIST := $(FAST_SYNTH_DIR)/fse_top.v
+FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
@@ -42,7 +42,7 @@ fast-handoff: fast
 	$(MAKE) $(fast_settings) HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_KIT_DIR=$(ECO_KIT_DIR) handoff
 
 # Judge the grade on the updated kit
-signoff-fast: fast eco-synth
+signoff-fast: fast
 	signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast
 
 # Record the grade's utilization after every stage, and hold the last to 66%
