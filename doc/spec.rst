@@ -557,9 +557,11 @@ commands to the same final DEFs (``make release-defs``).
 =====================  ====================================================
 item                   120 MHz grade
 =====================  ====================================================
-netlist                the ECO's reference netlist (``make eco-synth``): the
+netlist                the grade's own netlist (``make fast-synth``): the
                        frozen RTL synthesized without the banned cells at the
-                       baseline's synthesis aim, 54,795 cells
+                       baseline's synthesis aim, with every enable register
+                       mapped to a plain flop behind a multiplexer, 61,975
+                       cells, proved equal to the RTL (``make fast-equiv``)
 kit                    the updated kit of ``make kit`` at ss, tt and ff
 constraints            the same files by mode, with ``FSE_CLK_PERIOD`` set to
                        8.33, which sets the ``clk`` period in ``func`` and the
@@ -620,6 +622,25 @@ from the mean than their estimates, and the smaller root buffers took 58
 clock pins over the 150 ps slew limit at tt (``runs/fast-clock.rst``). The
 grade therefore keeps the tree as built.
 
+The tree builder's balance on placement wires does not hold once the tree is
+routed: on the grade's own netlist it left 0.347 ns at ss. The grade's
+antenna stage therefore balances the routed tree on extracted wires at ss
+(``flow/fast/clock_balance.tcl``). It sizes the clock cells of ``clk`` below
+the trunk one step at a time from the top of the tree down, a cell over the
+latest pins a size up and one over the earliest a size down or, at its
+smallest size, behind a clock delay cell. A step stands only where the
+spread of all clock pins narrows and no pin's slew goes over 0.22 ns at ss,
+and the resized cells' nets are routed again. The clock report also gives
+each corner's largest clock pin slew, and holds every clock pin to 150 ps at
+tt, with 135 ps as the tree's aim.
+
+A tree designed by hand was tried: a binary spine down the central channel
+to one tap per band of the core, a copy of each clock gate per band of its
+sinks, and leaves, mid buffers and drivers of bounded count and span under
+each copy. It drew 0.4 mW less than the builder's tree, but its routed
+branches lay 0.5 to 0.6 ns apart at ss, so the grade keeps the builder's tree
+with the routed balance (``runs/fast-power.rst``).
+
 The tree's insertion delay is not a goal, but the top level balances its
 streams to the block's mean clock arrival, so the integration notes give the
 grade's latencies beside the ECO database's.
@@ -652,3 +673,68 @@ The utilization (cell area over the placeable core) is recorded after every
 stage by ``scripts/utilization.py``. The grade starts at 54.9%, as the
 110 MHz builds do, and must end at no more than 66%, since 68% is the last
 figure that routed clean on met1 to met4 on this kit.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The grade drops into the place whose supply and power plan the top level made
+for the ECO database, which draws 162.9 mW on the workload at tt at 9.09 ns.
+The grade's limits hold it to the same figure at 8.33 ns, judged at tt
+(``power_mw``). Sign-off adds the fixed 5 mW of the limits to each SRAM's
+typical-only Liberty power, so every power figure is an estimate. Because the
+builds run at different periods, each breakdown also gives the energy over
+the workload (``workload_energy_nj``).
+
+``make power-breakdown`` runs sign-off's power check on each build and sums
+its per-instance table by part. Release 1.1's grade
+(``runs/power-breakdown-1.1.rst``) drew:
+
+====================================  ========  ========
+part                                  mW        nJ
+====================================  ========  ========
+SRAMs, fixed allowance                70.00     57,529
+SRAMs, Liberty power                  28.42     23,354
+registers                             39.44     32,415
+clock tree and gates                  19.59     16,101
+timing repair buffers                 8.30      6,821
+the units' logic                      5.16      4,242
+slew and load repair buffers          1.32      1,082
+other cells                           0.67      549
+total                                 172.90    142,096
+====================================  ========  ========
+
+Per cycle the grade draws what the ECO database draws. The registers and the
+SRAMs are set by the netlist and the workload, because a register's clock
+pin costs the same energy at any slew in the kit's tables and an SRAM's
+clock edge costs 9.59 pJ whether it is selected or not. With the allowance
+they hold 137.9 mW, which leaves 25.0 mW of the goal for the 35.0 mW of clock
+tree, repairs and logic, a cut of 29%.
+
+The levers were tried in this order, each set against the 10 mW:
+
+==============================  ===============  ========================  ==========================
+lever                           expected         risk                      outcome
+==============================  ===============  ========================  ==========================
+clock tree without padding:     1 to 3 mW        skew, clock pin slew      0.4 mW less, skew 0.5 to
+gate copies by band, a spine                     at tt, hold               0.6 ns routed; not taken
+tree builder's gate copies, or  1 to 2 mW        skew                      1.4 to 1.6 mW more
+copies ahead of it
+placement and repairs priced    1 to 2 mW        setup, port paths         1.5 to 2.5 mW more
+for slack or power
+guide for the focus unit's      under 0.5 mW     port paths, overflow      -0.66 ns at placement,
+5 x 5 sum in row 4                               (P5)                      output port -1.06 ns
+downsizing after the tree       under 0.5 mW     held nets, antennas (P4)  0.1 mW on placement wires
+enable registers as plain scan  3.6 mW           setup, area, proof        registers 4.56 mW less;
+flops behind multiplexers                                                  taken
+==============================  ===============  ========================  ==========================
+
+The last lever changes the grade's synthesis, since the breakdown shows the
+mapping to be the cause: 6,022 enable flops see 56% of the clock's edges and
+each edge costs their clock pin 49.6 fJ, against 39.8 fJ for a plain scan
+flop. The multiplexers replace the flop's 0.85 ns enable setup in the data
+path, and the netlist is proved equal to the RTL. The other levers leave the
+register and SRAM power alone and reach at most a few mW of the clock tree and
+the repairs, so the goal is not met. It stands in the pending list with the
+grade's figure and its cause, and the grade keeps the layout with the lowest
+power that signs off.
+
