@@ -116,3 +116,28 @@ byte for byte the same final DEF and pictures as f10. f1 and f3 are ``runs/fast-
 overflow of f3 is the count of routing cells over capacity that the check
 after placement printed, and its hold is the placed one at ff. f7 and f10 have the same layout up to the antenna stage,
 which in f10 also repairs the slew of the scan_mode net.
+
+The grade's power trials (``runs/fast-power.rst``) were built from worktrees
+of the commit named with the change that the record gives. Power is sign-off's
+workload power at tt, and skew and slew come from the grade's clock report
+(``clk`` at ss, clock pins at tt); a dash marks a figure that was not
+measured. g1 stopped after placement, and its slacks are placed ones.
+
+======  =======  =======  ========  =========  ===============  ========  ========  ==========
+run     commit   reached  WNS (ns)  hold (ns)  change           skew      slew      power
+                                                                (ns)      (ps)      (mW)
+======  =======  =======  ========  =========  ===============  ========  ========  ==========
+p1      5b0735a  final    -0.025    +0.136     builder copies   --        --        174.33
+p2      5b0735a  final    -0.297    +0.145     gate copies      --        --        174.54
+p3      5b0735a  final    +0.268    +0.130     spend slack      --        --        174.40
+p4      87602d7  final    +0.201    +0.119     enable flops     0.347     --        170.84
+                                               as muxes
+g1      1721b3e  place    -0.941    +0.049     sum guide        --        --        --
+d1      1721b3e  final    --        --         designed tree    0.921     809       171.29
+d2      1721b3e  final    +0.110    +0.120     designed tree    0.606     224       172.85
+d3      1721b3e  final    +0.052    +0.082     d2 and p4        0.514     192       169.56
+d4      1721b3e  final    +0.075    +0.115     d2, leaves       0.637     206       --
+                                               sized
+v1      1721b3e  final    +0.219    +0.121     power test       --        --        175.44
+======  =======  =======  ========  =========  ===============  ========  ========  ==========
+
