@@ -125,7 +125,8 @@ the tree builder's 960, and the branches arrived within 0.15 ns of each
 other on placement wires.
 
 It drew 19.16 mW against 19.55 mW (d2), because 12.4 to 13.0 mW of either tree is
-its leaves and their nets, which the 13,145 clock pins set. Once routed the
+its leaves and their nets, which the 13,145 clock pins set. Its scripts
+stayed in the trial's worktree. Once routed the
 branches lay 0.5 to 0.6 ns apart at ss, and up to 380 pins were over 150 ps
 at tt: the leaf and mid nets came out longer than the placement estimate,
 and sizing the leaves on placement wires (d4) made it worse. The designed

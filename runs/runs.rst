@@ -121,7 +121,10 @@ The grade's power trials (``runs/fast-power.rst``) were built from worktrees
 of the commit named with the change that the record gives. Power is sign-off's
 workload power at tt, and skew and slew come from the grade's clock report
 (``clk`` at ss, clock pins at tt); a dash marks a figure that was not
-measured. g1 stopped after placement, and its slacks are placed ones.
+measured. g1 stopped after placement, and its slacks are placed ones. p4's
+skew is that of the same scripts rebuilt at 8 threads, and the designed
+tree's scripts (d1 to d4) stayed in their worktrees, since the tree was not
+taken.
 
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 run     commit   reached  WNS (ns)  hold (ns)  change           skew      slew      power
