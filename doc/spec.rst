@@ -421,8 +421,40 @@ row  west      east      logic beside it
 ===  ========  ========  ==========================================
 
 The last column is the plan. The placer follows timing, not the table, and
-the placement picture by unit (``make final``, ``units_place.png``) shows
-where the units stand. The resampler fills the north end beside src0 and src1,
+``make final`` reports where each unit's cells stand, by macro row, from the
+placed DEF (``scripts/unit_rows.py``, ``unit_rows.txt`` beside the placement
+picture by unit). The ECO database keeps the baseline's placement. In the
+release 1.2 builds the units stood as follows, with the share of each unit's
+logic cells in each region that holds at least 10% of them:
+
+=================  ===========  =============================  =============================
+unit               plan         baseline and ECO database      120 MHz grade
+=================  ===========  =============================  =============================
+ring node          row 1        row 5 (99%)                    row 5 (99%)
+control            row 1        row 5 (95%)                    row 5 (88%), row 4 (12%)
+frame input        row 1        row 4 (57%), north end (24%),  row 4 (48%), north end (27%),
+                                row 3 (16%)                    row 3 (20%)
+resampler          rows 1, 2    north end (90%)                north end (92%)
+focus unit         rows 3, 4    row 2 (53%), row 1 (27%),      row 1 (46%), row 2 (37%),
+                                row 3 (18%)                    row 3 (15%)
+map update         row 5        row 3 (42%), row 1 (28%),      row 3 (52%), row 2 (39%),
+                                row 2 (16%), row 4 (15%)       row 4 (10%)
+smoothing filter   rows 6, 7    south end (59%), row 6 (15%),  south end (57%), row 6 (14%),
+                                row 7 (12%)                    row 7 (11%)
+blend              row 2        row 3 (67%), row 1 (13%),      row 3 (56%), row 2 (23%),
+                                row 4 (13%)                    row 1 (16%)
+output registers   rows 2, 5    row 4 (70%), row 3 (30%)       row 4 (60%), row 3 (34%)
+outside the units  every row    south end (16%), north end     north end (19%), south end
+                                (14%), row 7 (13%), row 6      (16%), row 4 (11%), row 7
+                                (12%), row 2 (11%), row 4      (11%), row 6 (10%), row 2
+                                (11%), row 3 (10%)             (10%)
+=================  ===========  =============================  =============================
+
+The rows differ from the plan because the placer shortens the pipeline's
+wires, not because a guide was missing. Guiding every unit to its planned
+rows cost the grade 4.8 ns of setup at placement and overflowed global
+routing (trial f3 of ``runs/fast-guides.rst``), and a guide for the focus
+unit's 5 x 5 sum alone cost 0.66 ns (trial g1 of ``runs/fast-power.rst``). The resampler fills the north end beside src0 and src1,
 and the smoothing filter the south end and rows 6 and 7. The focus unit sits
 in the central channel of rows 1 to 3, by luma0 to luma2 but about 800 um
 north of the energy macros, whose read strips alone stand in rows 4 and 5.
