@@ -145,8 +145,17 @@ size down or, at its smallest size, behind a clock delay cell. A step stands
 only where the spread of all clock pins narrows, and none takes a pin's slew
 over 0.22 ns at ss. On p4's routed database four rounds took the derated
 spread from 5.994 to 6.432 ns down to 6.101 to 6.330 ns, by 21 cells, before
-the resized cells' nets were routed again. The release run measures the
-result.
+the resized cells' nets were routed again.
+
+In the release run (``runs/release-1.2.rst``) the flow's setting, which keeps
+cells above 1,500 pins and stops after four rounds, narrowed the spread to
+6.051 to 6.356 ns, and the clock report then measured a skew of 0.339 ns at ss.
+Trial b2, the same build with every cell open to sizing and six rounds
+(commit 369b5c5 with those two settings), narrowed it to 6.101 to 6.330 ns
+with 21 cells, and measured 0.323 ns. Both miss the 0.30 ns goal: the nets
+routed again after sizing, and the clock report's extraction, put back about
+0.1 ns of what the balance had taken out on the first extraction. A balance
+that routes and extracts again after each round was not built.
 
 Not run, and open
 -----------------
