@@ -107,6 +107,33 @@ below them. The static drop limit of 3% per rail is the block's whole
 allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
+The builds' power on the simulated workload at tt, from sign-off's power
+check on each build in the release 1.2 run, is below. Each SRAM counts its
+typical-only Liberty power and a fixed 5 mW, so every figure is an estimate.
+The grade runs the workload in 821,846 ns against 894,720 ns at 9.09 ns, so
+compare the builds by energy as well as by power. ``make power-breakdown``
+gives the full table.
+
+================================  =============  =============  =============
+part, mW (nJ over the workload)   baseline       ECO database   120 MHz grade
+================================  =============  =============  =============
+SRAMs, fixed allowance            70.00 (62630)  70.00 (62630)  70.00 (57529)
+SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23354)
+registers                         36.23 (32420)  36.35 (32520)  34.88 (28665)
+clock tree and gates              16.50 (14759)  16.96 (15178)  21.52 (17683)
+timing repair buffers             6.72 (6012)    7.14 (6391)    8.45 (6945)
+the units' logic                  4.61 (4127)    4.72 (4224)    5.73 (4711)
+slew and load repair buffers      0.80 (715)     0.85 (760)     1.39 (1139)
+other cells                       0.69 (615)     0.73 (654)     0.40 (332)
+total                             161.66         162.87         170.78
+                                  (144638)       (145721)       (140357)
+================================  =============  =============  =============
+
+The grade draws 7.9 mW more than the ECO database, for which the top level's
+supply and power plan for this place was made, against a goal of none more.
+Plan its place for 170.8 mW, or for the ECO database's 162.9 mW only when
+the block runs at 110 MHz.
+
 Clocks
 ------
 
@@ -128,34 +155,40 @@ baseline      ff      2.058 / 2.110 / 2.291      +0.040                       1.
 ECO database  ss      5.780 / 5.919 / 6.344      +0.215                       3.548 / 3.578 / 3.680
 ECO database  tt      3.199 / 3.281 / 3.531      +0.116                       1.994 / 2.010 / 2.062
 ECO database  ff      2.107 / 2.160 / 2.318      +0.072                       1.309 / 1.321 / 1.358
-120 MHz       ss      5.727 / 5.891 / 6.026      -0.162                       4.074 / 4.094 / 4.116
+120 MHz       ss      5.767 / 5.897 / 6.106      +0.128                       3.945 / 3.968 / 3.998
 grade
-120 MHz       tt      3.148 / 3.255 / 3.334      -0.106                       2.273 / 2.285 / 2.296
+120 MHz       tt      3.170 / 3.259 / 3.391      -0.085                       2.213 / 2.226 / 2.245
 grade
-120 MHz       ff      2.073 / 2.140 / 2.186      -0.067                       1.490 / 1.504 / 1.514
+120 MHz       ff      2.089 / 2.145 / 2.215      -0.056                       1.453 / 1.466 / 1.477
 grade
 ============  ======  =========================  ===========================  =========================
 
 The arrivals are without derates, from ``make clock-report``, ``make
-eco-clock-report`` and ``make fast-clock-report`` in the release 1.1 run
-(``runs/release-1.1.rst``), each build on its own kit; release 1.0's run
-gave the baseline and the ECO database the same figures. The SRAM clock pins lie within +0.48 ns (baseline) and
-+0.39 ns (ECO database) of the flops' mean at ss, and those figures rest on
-the SRAM's typical-only view, so they are estimates.
+eco-clock-report`` and ``make fast-clock-report``, each build on its own kit:
+the baseline's and the ECO database's in the release 1.1 run
+(``runs/release-1.1.rst``), whose final DEFs the release 1.2 run rebuilt byte
+for byte, and the grade's in the release 1.2 run. The SRAM clock pins lie
+within +0.48 ns (baseline) and +0.39 ns (ECO database) of the flops' mean at
+ss, and those figures rest on the SRAM's typical-only view, so they are
+estimates.
 
-The released grade is the layout of ``runs/fast-signoff.rst`` (f10), on the
-updated kit. Its mean ``clk`` arrival is
-0.028 ns (ss), 0.026 ns (tt) and 0.020 ns (ff) earlier than the ECO
-database's, and its mean ``ring_clk`` arrival 0.516, 0.275 and 0.183 ns
+The grade in the table is the layout of the release 1.2 run
+(``runs/release-1.2.rst``), on the updated kit. It does not sign off (one net
+over the slew limit, and the power goal), so the signed-off 120 MHz layout
+stays release 1.1's, whose figures are in ``runs/release-1.1.rst``. Its mean ``clk`` arrival is
+0.022 ns (ss), 0.022 ns (tt) and 0.015 ns (ff) earlier than the ECO
+database's, and its mean ``ring_clk`` arrival 0.390, 0.216 and 0.145 ns
 later, so if you balanced your streams to the ECO database you must take up
-those differences when you swap in the grade. The grade's SRAM clock pins lie
-within -0.072 to +0.112 ns of the flops' mean at ss (estimates, as above).
+those differences when you swap in the grade. Release 1.1's grade was
+0.006 ns earlier in ``clk`` at ss and 0.126 ns later in ``ring_clk``. The
+grade's SRAM clock pins lie within -0.080 to +0.209 ns of the flops' mean at
+ss (estimates, as above), and its largest clock pin slew at tt is 125 ps.
 
-The grade's ``clk`` skew at ss is 0.299 ns, against its goal of 0.30 ns. It
-is the tree builder's own balance, and a rebuild with any change to the
-grade's placement, tree or repairs can move it by up to 0.13 ns
-(``runs/fast-clock.rst``), so measure it again on any other build of the
-grade.
+The grade's ``clk`` skew at ss is 0.339 ns, over its goal of 0.30 ns (tt
+0.222 ns, ff 0.125 ns). The tree builder's tree is balanced again on the
+routed wires by sizing its cells, and that balance stopped at this spread, so
+time your hold paths into the block with that skew in mind and measure it
+again on any other build of the grade.
 
 Resets and scan
 ---------------

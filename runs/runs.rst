@@ -121,7 +121,8 @@ The grade's power trials (``runs/fast-power.rst``) were built from worktrees
 of the commit named with the change that the record gives. Power is sign-off's
 workload power at tt, and skew and slew come from the grade's clock report
 (``clk`` at ss, clock pins at tt); a dash marks a figure that was not
-measured. g1 stopped after placement, and its slacks are placed ones. p4's
+measured. rel1.2 is the grade of the release 1.2 run (``runs/release-1.2.rst``),
+with sign-off's slacks. g1 stopped after placement, and its slacks are placed ones. p4's
 skew is that of the same scripts rebuilt at 8 threads, and the designed
 tree's scripts (d1 to d4) stayed in their worktrees, since the tree was not
 taken.
@@ -141,6 +142,9 @@ d2      1721b3e  final    +0.110    +0.120     designed tree    0.606     224   
 d3      1721b3e  final    +0.052    +0.082     d2 and p4        0.514     192       169.56
 d4      1721b3e  final    +0.075    +0.115     d2, leaves       0.637     206       --
                                                sized
+b2      369b5c5  final    --        --         balance on       0.323     --        --
+                                               every cell
+rel1.2  fde68c6  final    +0.235    +0.077     release 1.2      0.339     125       170.78
 v1      1721b3e  final    +0.219    +0.121     power test       --        --        175.44
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 
