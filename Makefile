@@ -48,8 +48,9 @@ signoff: final
 	$(MAKE) fast && signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast || status=1; \
 	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
 	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-cells fast-clock-report fast-handoff \
-	  fast-equiv fast-equiv-layout && \
-	FREEZE=1 $(MAKE) cells && exit $$status
+	  fast-equiv fast-equiv-layout || status=1; \
+	FREEZE=1 $(MAKE) cells || status=1; \
+	exit $$status
 
 # Record the main figures of each level in a run of its own, since the sign-off command records in
 # no release run, hold the rebuilt release 1.0 layouts to their final DEFs, then rebuild nothing and

@@ -67,7 +67,8 @@ eco-handoff: $(ECO_DIR)/final.gds
 
 # Measure the ECO layout's clock trees on the updated kit at every corner
 eco-clock-report: $(ECO_DIR)/final.odb
-	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(ECO_DIR) --kit-dir $(ECO_KIT_DIR) --out $(ECO_DIR)/clock_report
+	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(ECO_DIR) --kit-dir $(ECO_KIT_DIR) \
+	  --extract-def $(ECO_DIR)/final.def --out $(ECO_DIR)/clock_report
 
 # Judge the ECO on the updated kit against the frozen layout
 signoff-eco: eco eco-synth

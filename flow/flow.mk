@@ -135,12 +135,13 @@ unit-rows-bad:
 	@$(call unit_rows_bad,bad_component,cannot read component .*u_ring.count_reg)
 	@echo "unit-rows-bad: the report failed on both DEFs as it must"
 
-# Measure the clock trees of the routed layout at every corner
+# Measure the clock trees of the routed layout at every corner, on OpenROAD's extraction, which sign-off runs
 clock_report_tool = $(call layout_run,{log},scripts/clock_report.tcl)
 clock-report: $(call stage_db,final)
-	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --out $(LAYOUT_DIR)/clock_report
+	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --extract-def $(LAYOUT_DIR)/final.def \
+	  --out $(LAYOUT_DIR)/clock_report
 
-# Show that the clock report fails on an SRAM clocked late, and on clock pin slews over the bound.
+# Show that the clock report fails on an SRAM clocked late, on clock pin slews over the bound, and on an extraction that fails.
 # The slew run lifts the SRAM offset bound, so that the slew bound is the only one left to fail.
 clock_bad_report = python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) \
 	  --netlist tests/cases/clock_bad/clock_bad.v --top clock_bad --sdc tests/cases/clock_bad/clock_bad.sdc --clocks clk
@@ -158,6 +159,14 @@ clock-report-bad: $(views)
 	  echo "clock-report-bad: no slew failure names memory/clk0"; exit 1; fi; \
 	if grep '^FAIL ' $(LAYOUT_DIR)/clock_report_bad_slew/report.txt | grep -qv ' slew '; then echo "clock-report-bad: a failure other than the slew bound"; exit 1; fi; \
 	echo "clock-report-bad: the check failed on the clock pin slew as it must"
+	@mkdir -p $(LAYOUT_DIR)/clock_report_bad_extract
+	@python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --db tests/cases/clock_bad/broken.def \
+	  --extract-def tests/cases/clock_bad/broken.def --corners slow --clocks clk \
+	  --out $(LAYOUT_DIR)/clock_report_bad_extract | tee $(LAYOUT_DIR)/clock_report_bad_extract/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 2 ]; then echo "clock-report-bad: expected exit 2 for a failed extraction, got $$status"; exit 1; fi; \
+	if ! grep -q "^FAIL slow: OpenROAD's extraction exited with " $(LAYOUT_DIR)/clock_report_bad_extract/report.txt; then \
+	  echo "clock-report-bad: no failure names the extraction"; exit 1; fi; \
+	echo "clock-report-bad: the check failed on the broken extraction as it must"
 
 # Write the views for chip integration, one corner a session, and check them
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff

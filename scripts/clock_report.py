@@ -49,7 +49,39 @@ def corner_files(args, corner):
     else:
         files["CLOCK_REPORT_DB"] = args.db or args.layout_dir / "final.odb"
         files["CLOCK_REPORT_RULES"] = rules_file
+    if args.extract_def:
+        files["OPENRCX_DEF"] = args.extract_def
+        files["OPENRCX_TECH_LEF"] = args.kit_dir / "sky130_fd_sc_hd__nom.tlef" if args.kit_dir else \
+            kit / "libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
+        files["OPENRCX_CELL_LEF"] = args.layout_dir / "views" / "sky130_fd_sc_hd.lef"
+        files["OPENRCX_FILL_LEF"] = kit / "libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef"
+        files["OPENRCX_SRAM_LEF"] = args.layout_dir / "views" / f"{SRAM_MASTER}.lef"
+        files["OPENRCX_SCRIPT"] = Path(__file__).resolve().parent.parent / "flow" / "openrcx.tcl"
     return files
+
+
+def extract_openrcx(args, corner, files):
+    """Extract the routed DEF with OpenROAD's extractor, the one that sign-off runs, into the corner's SPEF"""
+    spef = args.out / f"{corner}_openrcx.spef"
+    log = args.out / f"{corner}_openrcx.log"
+    spef.unlink(missing_ok=True)
+    env = dict(os.environ)
+    env["OPENRCX_LEFS"] = " ".join(str(files[key]) for key in
+                                   ("OPENRCX_TECH_LEF", "OPENRCX_CELL_LEF", "OPENRCX_FILL_LEF", "OPENRCX_SRAM_LEF"))
+    env["OPENRCX_DEF"] = str(files["OPENRCX_DEF"])
+    env["OPENRCX_RULES"] = str(files["CLOCK_REPORT_RULES"])
+    env["OPENRCX_SPEF"] = str(spef)
+    command = ["openroad", "-exit", "-no_splash", "-threads", "1", "-log", str(log), str(files["OPENRCX_SCRIPT"])]
+    print(f"clock_report: {corner}: OpenROAD extraction of {files['OPENRCX_DEF']} started, log {log}", flush=True)
+    try:
+        result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    except OSError as error:
+        raise Unmeasured(f"OpenROAD did not start: {error}")
+    if result.returncode != 0:
+        raise Unmeasured(f"OpenROAD's extraction exited with {result.returncode}, see {log}")
+    if not spef.exists() or spef.stat().st_size == 0:
+        raise Unmeasured(f"OpenROAD's extraction wrote no {spef}, see {log}")
+    return spef
 
 
 def run_session(args, corner, files):
@@ -62,6 +94,8 @@ def run_session(args, corner, files):
     env["CLOCK_REPORT_CORNER"] = corner
     env["CLOCK_REPORT_TSV"] = str(tsv)
     env["CLOCK_REPORT_SPEF"] = str(args.out / f"{corner}.spef")
+    if args.extract_def:
+        env["CLOCK_REPORT_SPEF_IN"] = str(extract_openrcx(args, corner, files))
     env["CLOCK_REPORT_SRAM_MASTER"] = SRAM_MASTER
     env["CLOCK_REPORT_QUIET_PORTS"] = args.quiet_ports
     if args.netlist:
@@ -241,6 +275,8 @@ def main():
     parser.add_argument("--db", type=Path, help="routed database, default final.odb of the layout folder")
     parser.add_argument("--kit-dir", type=Path, help="folder of an updated kit's Liberty and extraction rules, default the installed kit")
     parser.add_argument("--netlist", type=Path, help="netlist timed without parasitics instead of a database")
+    parser.add_argument("--extract-def", type=Path, metavar="DEF",
+                        help="routed DEF of the database, extracted by OpenROAD, sign-off's extractor, instead of the timing tool")
     parser.add_argument("--top")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/fse_func.sdc"))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
@@ -253,6 +289,8 @@ def main():
     args = parser.parse_args()
     if args.netlist and not args.top:
         parser.error("--netlist needs --top")
+    if args.netlist and args.extract_def:
+        parser.error("--extract-def needs a routed database, not --netlist")
     if args.max_pin_slew is not None and SLEW_CORNER not in args.corners:
         parser.error(f"--max-pin-slew is judged at {SLEW_CORNER}, which --corners leaves out")
     if "PDK_ROOT" not in os.environ:

@@ -43,8 +43,12 @@ if {![llength $clocks]} {
   error "clock_report: the constraints define no clock with a source"
 }
 
-# Extract the routed wires with the corner's rules
-if {$routed} {
+# Extract the routed wires with the corner's rules, or read OpenROAD's extraction of them
+if {$routed && [info exists ::env(CLOCK_REPORT_SPEF_IN)]} {
+  # Or read the extraction that OpenROAD made of the same layout
+  read_spef [setting CLOCK_REPORT_SPEF_IN]
+  file delete [setting CLOCK_REPORT_SPEF_IN]
+} elseif {$routed} {
   set spef_file [setting CLOCK_REPORT_SPEF]
   extract_parasitics -ext_model_file [setting CLOCK_REPORT_RULES]
   write_spef $spef_file
