@@ -67,14 +67,15 @@ if {[llength $pins] > 0} {
 }
 check_antennas -report_file $report_dir/antenna_check.rpt
 
-# Balance the routed clock tree, where a grade's settings ask for it
-if {[info exists routed_clock_balance]} {
-  source $routed_clock_balance
-}
-
 # Repair the slew of routed nets that the repairs left over, where a grade's settings ask for it
 if {[info exists routed_slew_repair]} {
   source $routed_slew_repair
+}
+
+# Balance the routed clock tree, where a grade's settings ask for it. It comes last, since it extracts the layout
+# afresh in each pass and so balances what the slew repair moved.
+if {[info exists routed_clock_balance]} {
+  source $routed_clock_balance
 }
 
 write_db $layout_dir/6_antenna.odb

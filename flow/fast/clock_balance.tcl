@@ -1,16 +1,14 @@
 # Routed clock balance of the 120 MHz grade
+#
+# Sizes the clock cells of clk on the routed wires, as OpenROAD's extractor reads them, and routes the changed nets
+# again after each pass. The next pass starts from a fresh extraction of the rerouted layout, so that what rerouting
+# moves is balanced too.
 
-# Extract the routed wires at the slow corner
-set balance_spef $report_dir/clock_balance_slow.spef
-extract_parasitics -ext_model_file $rc_rules(slow)
-write_spef $balance_spef
-read_spef -corner slow $balance_spef
-file delete $balance_spef
-set_mode func
-
-# Map the tree of clk below its trunk: each clock buffer or gate with the clock cells and the register and SRAM
-# clock pins that it drives
+source $flow_dir/fast/openrcx.tcl
+source $flow_dir/fast/reroute.tcl
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
 proc clock_output {inst} {
   foreach pin [$inst getITerms] {
     if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
@@ -22,46 +20,44 @@ proc clock_output {inst} {
 proc is_clock_cell {inst} {
   return [regexp {__(clkbuf|clkdlybuf4s\d+|s?dlclkp)_} [[$inst getMaster] getName]]
 }
-array unset children
-array unset direct
-array unset depth
-set start_net [$block findNet clk]
-set queue [list [list $start_net 0]]
-set order {}
-while {[llength $queue]} {
-  set queue [lassign $queue item]
-  lassign $item net level
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    set name [$inst getName]
-    if {[is_clock_cell $inst] && [[$pin getMTerm] getName] in {A CLK}} {
-      set output [clock_output $inst]
-      if {$output eq ""} {
-        continue
-      }
-      set depth($name) $level
-      lappend order $name
-      set children($name) {}
-      set direct($name) {}
-      lappend queue [list $output [expr {$level + 1}]]
-      set parent_of([$output getName]) $name
-    }
-  }
-  # Record each cell's loads on its own output net
-  if {[info exists parent_of([$net getName])]} {
-    set owner $parent_of([$net getName])
+proc sta_pin {inst mterm} {
+  return [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$mterm"]]
+}
+
+# Map the tree of clk: each clock buffer or gate, with the clock cells and the register and SRAM clock pins that
+# it drives, in order from the root
+proc map_tree {} {
+  global block children direct order
+  array unset children
+  array unset direct
+  set order {}
+  set owner_of {}
+  set queue [list [$block findNet clk]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set owner [expr {[dict exists $owner_of [$net getName]] ? [dict get $owner_of [$net getName]] : ""}]
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} {
         continue
       }
       set inst [$pin getInst]
-      if {[is_clock_cell $inst] && [[$pin getMTerm] getName] in {A CLK}} {
-        lappend children($owner) [$inst getName]
-      } elseif {[[$inst getMaster] isSequential] || [$inst isBlock]} {
-        lappend direct($owner) [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$pin getMTerm] getName]"]]
+      set mterm [[$pin getMTerm] getName]
+      if {[is_clock_cell $inst] && $mterm in {A CLK}} {
+        set output [clock_output $inst]
+        if {$output eq ""} {
+          continue
+        }
+        set name [$inst getName]
+        lappend order $name
+        set children($name) {}
+        set direct($name) {}
+        dict set owner_of [$output getName] $name
+        lappend queue $output
+        if {$owner ne ""} {
+          lappend children($owner) $name
+        }
+      } elseif {$owner ne "" && ([[$inst getMaster] isSequential] || [$inst isBlock])} {
+        lappend direct($owner) [sta_pin $inst $mterm]
       }
     }
   }
@@ -73,148 +69,200 @@ proc all_sinks {name} {
   }
   return $found
 }
-array unset sinks_of
-foreach name $order {
-  set sinks_of($name) [all_sinks $name]
-}
-set all [all_sinks [lindex $order 0]]
-puts "clock balance: [llength $order] clock cells over [llength $all] clock pins of clk"
 
-proc mean_arrival {pins} {
+proc subtree {name} {
+  set found [list $name]
+  foreach child $::children($name) {
+    lappend found {*}[subtree $child]
+  }
+  return $found
+}
+
+# Each leaf's earliest and latest clock pin stand for all its pins, which keeps each trial's timing short
+proc sample_pins {pins} {
+  set timed [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]]
+  if {[llength $timed] < 3} {
+    return [lmap entry $timed {lindex $entry 0}]
+  }
+  return [list [lindex $timed 0 0] [lindex $timed end 0]]
+}
+
+# The earliest and the latest arrival of a set of pins, with every arrival
+proc measure {pins} {
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $arrivals]
+}
+# How far the arrivals reach into the window at either end of a spread
+proc crowding {arrivals first last} {
+  set low [expr {$first + $::clock_balance_window}]
+  set high [expr {$last - $::clock_balance_window}]
+  set sum 0.0
+  foreach arrival $arrivals {
+    if {$arrival < $low} {
+      set sum [expr {$sum + $low - $arrival}]
+    } elseif {$arrival > $high} {
+      set sum [expr {$sum + $arrival - $high}]
+    }
+  }
+  return $sum
+}
+# A step stands where it narrows the spread, or keeps it and draws pins out of the windows at its ends. The second
+# lets the balance move one of several branches that tie near an end.
+proc better {before after} {
+  lassign $before first last arrivals
+  lassign $after new_first new_last new_arrivals
+  set spread [expr {$last - $first}]
+  set new_spread [expr {$new_last - $new_first}]
+  if {$new_spread < $spread - 0.001} {
+    return 1
+  }
+  return [expr {$new_spread <= $spread + 0.0005 &&
+    [crowding $new_arrivals $first $last] < [crowding $arrivals $first $last] - 0.001}]
 }
 proc largest_slew {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
 }
-proc spread {pins} {
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+proc spread_text {state} {
+  lassign $state first last
+  return "from [format %.3f $first] to [format %.3f $last] ns ([format %.3f [expr {$last - $first}]] ns)"
 }
 
-# Size the cells from the top of the tree down, one step at a time. A cell that drives the latest pins goes a size
-# up, and one that drives the earliest a size down or, at its smallest size, gets a delay cell ahead of it. A step
-# stands only where it narrows the spread of all pins. A cell whose own pins' slew is over the aim goes a size up
-# first, where that keeps the spread. No step takes a pin's slew over the aim. The trunk and the cells above many pins keep
-# their sizes, because a step there moves whole branches and takes long to time.
-set resized {}
-lassign [spread $all] earliest latest
-puts "clock balance: clock pins of clk arrive from [format %.3f $earliest] to [format %.3f $latest] ns at ss"
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  set steps 0
+# Passes: extract, size the cells from the top of the tree down, route the changed nets again.
+# Within a pass, a cell that drives the latest pins goes a size up, and one that drives the earliest a size down or,
+# at its smallest size and where it drives clock pins, gets a delay cell ahead of it. A cell whose own pins' slew is over the aim goes a size up
+# first, where that keeps the spread. No step takes a pin's slew over the aim. The trunk and the cells above many
+# pins keep their sizes, because a step there moves whole branches and takes long to time.
+set_mode func
+set all_resized {}
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  read_openrcx_spef slow
+  map_tree
+  set all {}
+  array unset sinks_of
+  array unset samples_of
   foreach name $order {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[string match *clk_trunk* $name] && ![string match clkbuf_* $name] || ![regexp {^(.*_)(\d+)$} $master -> family drive]} {
-      continue
-    }
-    set pins $sinks_of($name)
-    if {![llength $pins] || [llength $pins] > $clock_balance_most_pins || ![dict exists $clock_balance_sizes $family]} {
-      continue
-    }
-    set drives [dict get $clock_balance_sizes $family]
-    set index [lsearch -exact $drives $drive]
-    lassign [spread $pins] first last
-    set sharpen [expr {[llength $direct($name)] && [largest_slew $direct($name)] > $clock_balance_slew}]
-    set late_cell [expr {($sharpen || $last > $latest - $clock_balance_window) && $index < [llength $drives] - 1}]
-    set early_cell [expr {!$late_cell && $first < $earliest + $clock_balance_window}]
-    if {!$late_cell && !$early_cell} {
-      continue
-    }
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-
-    # Try a size step first
-    if {$late_cell || $index > 0} {
-      set next $family[lindex $drives [expr {$late_cell ? $index + 1 : $index - 1}]]
-      set slew [largest_slew $pins]
-      $inst swapMaster [[ord::get_db] findMaster $next]
-      lassign [spread $all] new_earliest new_latest
-      set new_slew [largest_slew $pins]
-      set narrower [expr {$new_latest - $new_earliest < $latest - $earliest - 0.001}]
-      if {$sharpen} {
-        set better [expr {$new_slew < $slew && $new_latest - $new_earliest <= $latest - $earliest + 0.001}]
-      } else {
-        set better $narrower
-      }
-      if {$better && ($new_slew <= $clock_balance_slew || $new_slew <= $slew)} {
-        dict set resized $name 1
-        incr steps
-        lassign [spread $all] earliest latest
-        $inst setDoNotTouch $kept
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $master]
-    }
-    $inst setDoNotTouch $kept
-
-    # Else hold back an early leaf by a delay cell ahead of it, the smallest delay that narrows the spread
-    if {!$early_cell || ![llength $direct($name)]} {
-      continue
-    }
-    set input [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]
-    lassign [[$inst findITerm $input] getAvgXY] found x y
-    set dbu [$block getDefUnits]
-    foreach cell $clock_balance_delays {
-      begin_trial
-      set delay [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [string map {[ \\[ ] \\]} $name]/$input]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_balance -net_name clk_balance]
-      lassign [spread $all] new_earliest new_latest
-      if {$new_latest - $new_earliest < $latest - $earliest - 0.001} {
-        end_trial -keep
-        dict set resized [get_full_name $delay] 1
-        incr steps
-        lassign [spread $all] earliest latest
-        break
-      }
-      end_trial -undo
-    }
+    set sinks_of($name) [all_sinks $name]
+    set samples_of($name) [sample_pins $direct($name)]
+    lappend all {*}$samples_of($name)
   }
-  puts "clock balance: round [expr {$round + 1}], $steps cells resized, clock pins arrive from [format %.3f $earliest] to [format %.3f $latest] ns"
-  if {$steps == 0} {
+  array unset own_samples
+  foreach name $order {
+    set own_samples($name) [concat {*}[lmap cell [subtree $name] {set samples_of($cell)}]]
+  }
+  set state [measure [concat {*}[lmap name $order {set direct($name)}]]]
+  puts "clock balance: pass $pass, [llength $order] clock cells, clock pins of clk arrive [spread_text $state] at ss"
+  if {[lindex $state 1] - [lindex $state 0] <= $clock_balance_aim} {
     break
   }
-}
-set resized [dict keys $resized]
-puts "clock balance: [llength $resized] clock cells resized"
+  set state [measure $all]
+  set resized {}
+  set trials 0
+  for {set round 0} {$round < $clock_balance_rounds && $trials < $clock_balance_trials} {incr round} {
+    set steps 0
+    foreach name $order {
+      if {$trials >= $clock_balance_trials} {
+        break
+      }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[string match *clk_trunk* $name] && ![string match clkbuf_* $name] || ![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+        continue
+      }
+      set pins $sinks_of($name)
+      if {![llength $pins] || [llength $pins] > $clock_balance_most_pins || ![dict exists $clock_balance_sizes $family]} {
+        continue
+      }
+      lassign $state earliest latest
+      if {![llength $own_samples($name)]} {
+        continue
+      }
+      lassign [measure $own_samples($name)] first last
+      set drives [dict get $clock_balance_sizes $family]
+      set index [lsearch -exact $drives $drive]
+      set sharpen [expr {[llength $direct($name)] && [largest_slew $direct($name)] > $clock_balance_slew}]
+      set late_cell [expr {($sharpen || $last > $latest - $clock_balance_window) && $index < [llength $drives] - 1}]
+      set early_cell [expr {!$late_cell && $first < $earliest + $clock_balance_window}]
+      if {!$late_cell && !$early_cell} {
+        continue
+      }
+      set input [expr {[string match *dlclkp* $master] ? "CLK" : "A"}]
+      set input_pin [sta_pin $inst $input]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
 
-# Report the earliest and the latest clock pins with their drivers
-set timed [lsort -real -index 1 [lmap pin $all {list $pin [get_property $pin arrival_max_rise]}]]
+      # Try a size step first
+      if {$late_cell || $index > 0} {
+        incr trials
+        set next $family[lindex $drives [expr {$late_cell ? $index + 1 : $index - 1}]]
+        set slew [largest_slew $pins]
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        set new_state [measure $all]
+        set new_slew [largest_slew $pins]
+        if {$sharpen} {
+          set accept [expr {$new_slew < $slew && [lindex $new_state 1] - [lindex $new_state 0] <= $latest - $earliest + 0.001}]
+        } else {
+          set accept [better $state $new_state]
+        }
+        if {$accept && ($new_slew <= $clock_balance_slew || $new_slew <= $slew)} {
+          dict set resized $name 1
+          incr steps
+          set state $new_state
+          $inst setDoNotTouch $kept
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+      $inst setDoNotTouch $kept
+      lassign [[$inst findITerm $input] getAvgXY] found x y
+
+      # Else hold back an early leaf by a delay cell ahead of it, the smallest delay that the balance takes
+      if {!$early_cell || ![llength $direct($name)]} {
+        continue
+      }
+      foreach cell $clock_balance_delays {
+        incr trials
+        begin_trial
+        set delay [insert_buffer -buffer_cell $cell -load_pins [list $input_pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_balance -net_name clk_balance]
+        set new_state [measure $all]
+        if {[better $state $new_state]} {
+          end_trial -keep
+          dict set resized [get_full_name $delay] 1
+          incr steps
+          set state $new_state
+          break
+        }
+        end_trial -undo
+        # A longer delay would only take the leaf further past the latest pins
+        if {[lindex $new_state 1] > [lindex $state 1] + 0.0005} {
+          break
+        }
+      }
+    }
+    puts "clock balance: pass $pass, round [expr {$round + 1}], $steps steps in $trials trials so far, sampled clock pins arrive [spread_text $state]"
+    if {$steps == 0} {
+      break
+    }
+  }
+  set resized [dict keys $resized]
+  puts "clock balance: pass $pass, [llength $resized] clock cells resized or added"
+  if {![llength $resized]} {
+    break
+  }
+  lappend all_resized {*}$resized
+  reroute_changed $resized $report_dir/clock_balance_drc.rpt
+}
+
+# Report the routed spread on a fresh extraction, with the earliest and the latest clock pins and their drivers
+read_openrcx_spef slow
+map_tree
+set every [concat {*}[lmap name $order {set direct($name)}]]
+puts "clock balance: [llength [lsort -unique $all_resized]] clock cells resized or added; routed, the clock pins of clk arrive [spread_text [measure $every]] at ss"
+set timed [lsort -real -index 1 [lmap pin $every {list $pin [get_property $pin arrival_max_rise]}]]
 foreach entry [concat [lrange $timed 0 4] [lrange $timed end-4 end]] {
   lassign $entry pin late
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   puts "clock balance: [format %.3f $late] ns, slew [format %.3f [get_property $pin slew_max]] ns, [get_full_name $pin] from [get_full_name $driver] ([get_property $driver ref_name])"
 }
-
-# Legalize the resized cells with every other cell locked, and route their nets again
-if {[llength $resized]} {
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_route -start_incremental
-  foreach name $resized {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $routed_antenna_margin -diode_only
-  detailed_route -output_drc $report_dir/clock_balance_drc.rpt -verbose 0
-  filler_placement [concat $decap_masters $fill_masters]
-  global_connect
-  check_antennas -report_file $report_dir/antenna_check.rpt
-}
+check_antennas -report_file $report_dir/antenna_check.rpt
 set_mode [lindex $modes 0]

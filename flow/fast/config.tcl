@@ -23,12 +23,18 @@ set routed_slew_limit 0.60
 set routed_slew_held_ports {scan_mode 0 scan_en 0}
 
 # Routed clock balance
-# Size the clock cells of clk on the extracted routed wires, since the tree's own balance on placement wires left a
-# skew of 0.35 ns at ss once routed.
+# Size the clock cells of clk on the routed wires as sign-off's extractor reads them, since the tree's own balance on
+# placement wires left a skew of 0.35 ns at ss once routed (0.52 ns on sign-off's extraction in the release 1.2 run).
+# Each pass extracts, sizes and routes the changed nets again, until the spread is within the aim. A pass ends after
+# a number of trials, since each trial times the whole tree again (about a second). The arrivals carry
+# the flow's 5% late derate, so an aim of 0.28 ns is about 0.27 ns plain.
 set routed_clock_balance $flow_dir/fast/clock_balance.tcl
 set clock_balance_sizes {sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16} sky130_fd_sc_hd__sdlclkp_ {1 2 4}}
 set clock_balance_delays {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 set clock_balance_rounds 4
-set clock_balance_window 0.03
+set clock_balance_passes 5
+set clock_balance_trials 400
+set clock_balance_aim 0.28
+set clock_balance_window 0.05
 set clock_balance_slew 0.22
 set clock_balance_most_pins 1500

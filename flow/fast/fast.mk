@@ -3,7 +3,7 @@
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
 FAST_NETLIST := $(FAST_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl
+FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/openrcx.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
@@ -34,6 +34,7 @@ FAST_MAX_PIN_SLEW := 0.150
 FAST_PIN_SLEW_AIM := 0.135
 fast-clock-report: fast
 	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
+	  --extract-def $(FAST_DIR)/final.def \
 	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --max-pin-slew $(FAST_MAX_PIN_SLEW) --pin-slew-aim $(FAST_PIN_SLEW_AIM) \
 	  --out $(FAST_DIR)/clock_report
 

@@ -1,11 +1,9 @@
 # Routed slew repair of the 120 MHz grade
 
-# Extract the routed wires at the slow corner
-set repair_spef $report_dir/slew_repair_slow.spef
-extract_parasitics -ext_model_file $rc_rules(slow)
-write_spef $repair_spef
-read_spef -corner slow $repair_spef
-file delete $repair_spef
+# Extract the routed wires at the slow corner, as sign-off does
+source $flow_dir/fast/openrcx.tcl
+source $flow_dir/fast/reroute.tcl
+read_openrcx_spef slow
 
 # Largest slew at the loads of a net at the slow corner
 proc load_slew {net} {
@@ -16,9 +14,11 @@ proc load_slew {net} {
   return [tcl::mathfunc::max {*}$slews]
 }
 
-# Measure every signal net's load slew with the functional mode's inputs held, then with them free.
-# A held net shows no slew to the timer, and so to the repairs, although sign-off checks it. Only the nets whose
-# slew the held inputs hide are repaired here, since the route stage repairs the rest with its own margin.
+# Measure every signal net's load slew with the functional mode's inputs held, then with them free, and take the
+# larger. A held net shows no slew to the timer, and so to the repairs, although sign-off checks it. The route
+# stage's repairs time on laypnr's extraction, which reads less slew than sign-off's on long nets, and the antenna
+# diodes come after them: in the release 1.2 run a repair net with a diode reached 0.764 ns at sign-off. Every
+# net over the limit on sign-off's extraction is repaired here.
 set block [ord::get_db_block]
 set signal_nets {}
 foreach net [$block getNets] {
@@ -33,12 +33,12 @@ foreach {port value} $routed_slew_held_ports {
 }
 set slow_nets {}
 foreach net $signal_nets held $held_slew {
-  set slew [load_slew $net]
-  if {$slew > $routed_slew_limit && $slew > $held + 0.001} {
+  set slew [tcl::mathfunc::max $held [load_slew $net]]
+  if {$slew > $routed_slew_limit} {
     lappend slow_nets $net
   }
 }
-puts "slew repair: [llength $slow_nets] nets that the held inputs hide are over [format %.2f $routed_slew_limit] ns at ss"
+puts "slew repair: [llength $slow_nets] nets over [format %.2f $routed_slew_limit] ns at ss"
 
 # Give each such net's driver the smallest larger size of its cell that brings the slew under the limit
 set resized {}
@@ -74,33 +74,8 @@ foreach {port value} $routed_slew_held_ports {
 }
 set_mode [lindex $modes 0]
 
-# Legalize the resized cells with every other cell locked, and route their nets again
+# Legalize the resized cells and route their nets again
 if {[llength $resized]} {
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_route -start_incremental
-  foreach name $resized {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/slew_repair_drc.rpt -verbose 0
-  filler_placement [concat $decap_masters $fill_masters]
-  global_connect
+  reroute_changed $resized $report_dir/slew_repair_drc.rpt
   check_antennas -report_file $report_dir/antenna_check.rpt
 }
