@@ -155,8 +155,13 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     break
   }
   set state [measure $all]
+  set start_state $state
   set resized {}
   set trials 0
+  # The last pass only sizes, since a delay cell's new nets have no wires until they are routed, and routed they
+  # moved a leaf by up to 0.19 ns from its estimate, which no later pass would mend
+  set last_pass [expr {$pass == $clock_balance_passes}]
+  begin_trial
   for {set round 0} {$round < $clock_balance_rounds && $trials < $clock_balance_trials} {incr round} {
     set steps 0
     foreach name $order {
@@ -169,14 +174,36 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         continue
       }
       set pins $sinks_of($name)
-      if {![llength $pins] || [llength $pins] > $clock_balance_most_pins || ![dict exists $clock_balance_sizes $family]} {
+      if {![llength $pins] || [llength $pins] > $clock_balance_most_pins || ![llength $own_samples($name)]} {
         continue
       }
       lassign $state earliest latest
-      if {![llength $own_samples($name)]} {
+      lassign [measure $own_samples($name)] first last
+
+      # A delay cell of an earlier pass steps along the ladder of delays: a shorter one where its leaf came out late
+      # once routed, a longer one where it is still early
+      set rung [lsearch -exact $clock_balance_delays $master]
+      if {[string match clk_balance* $name] && $rung >= 0} {
+        set late [expr {$last > $latest - $clock_balance_window}]
+        set next [lindex $clock_balance_delays [expr {$late ? $rung - 1 : $rung + 1}]]
+        if {$next eq "" || !$late && $first >= $earliest + $clock_balance_window} {
+          continue
+        }
+        incr trials
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        set new_state [measure $all]
+        if {[better $state $new_state] && [largest_slew $pins] <= $clock_balance_slew} {
+          dict set resized $name 1
+          incr steps
+          set state $new_state
+        } else {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        }
         continue
       }
-      lassign [measure $own_samples($name)] first last
+      if {![dict exists $clock_balance_sizes $family]} {
+        continue
+      }
       set drives [dict get $clock_balance_sizes $family]
       set index [lsearch -exact $drives $drive]
       set sharpen [expr {[llength $direct($name)] && [largest_slew $direct($name)] > $clock_balance_slew}]
@@ -216,7 +243,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
       lassign [[$inst findITerm $input] getAvgXY] found x y
 
       # Else hold back an early leaf by a delay cell ahead of it, the smallest delay that the balance takes
-      if {!$early_cell || ![llength $direct($name)]} {
+      if {!$early_cell || ![llength $direct($name)] || $last_pass} {
         continue
       }
       foreach cell $clock_balance_delays {
@@ -244,11 +271,15 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
       break
     }
   }
+  # A pass that leaves the spread as it was is taken back whole, since routing its steps only risks the spread
   set resized [dict keys $resized]
-  puts "clock balance: pass $pass, [llength $resized] clock cells resized or added"
-  if {![llength $resized]} {
+  if {[lindex $state 1] - [lindex $state 0] > [lindex $start_state 1] - [lindex $start_state 0] - 0.005} {
+    end_trial -undo
+    puts "clock balance: pass $pass narrowed the sampled spread by less than 5 ps, so its [llength $resized] steps are taken back"
     break
   }
+  end_trial -keep
+  puts "clock balance: pass $pass, [llength $resized] clock cells resized or added"
   lappend all_resized {*}$resized
   reroute_changed $resized $report_dir/clock_balance_drc.rpt
 }
