@@ -492,8 +492,16 @@ clock pin must arrive within 0.5 ns of the mean arrival at the ``clk`` flops.
 A later macro clock takes from the 3.3 ns left after a read, and an earlier
 one from the hold margin at the address and data pins. ``make clock-report``
 measures the insertion delay and skew of each clock and the macros' offsets,
-and fails on a miss. Sign-off holds the port registers to its own window
-around the mean.
+and fails on a miss. It times OpenROAD's extraction of the routed DEF, the
+extractor that sign-off runs: the layout tool's own extraction reads long
+clock wires faster, by 0.24 ns on the 120 MHz grade's longest gated branch
+(``runs/fast-power.rst``, section "Sign-off's extraction"). On OpenROAD's
+extraction the release 1.0 layout, which stays frozen, has the smoothing
+filter's SRAM clock pins up to +0.586 ns from the flops' mean at ss, over
+the 0.5 ns bound, where the layout tool's extraction had given +0.478 ns; the
+bound is open for the baseline in ``signoff/pending``. Sign-off's timing,
+on the same extraction, meets setup and hold with those arrivals. Sign-off
+holds the port registers to its own window around the mean.
 
 Reset trees
 -----------
@@ -640,7 +648,8 @@ limit of 0.25 ns on the tree's own estimate, as at 110 MHz.
 The grade's goals are a ``clk`` skew at ss of at most 0.30 ns over all flops,
 and every SRAM clock pin within 0.30 ns of the flops' mean at ss, tt and ff,
 inside the 0.5 ns bound that stays. ``make fast-clock-report`` measures them
-on the updated kit at every corner, on extracted wires, and fails on a miss.
+on the updated kit at every corner, on OpenROAD's extraction of the routed
+layout, and fails on a miss.
 The earliest flops are the control's, on free branches near the trunk's end,
 and the latest are the resampler's and the smoothing filter's, at the far
 ends of their gated branches.
@@ -655,16 +664,22 @@ clock pins over the 150 ps slew limit at tt (``runs/fast-clock.rst``). The
 grade therefore keeps the tree as built.
 
 The tree builder's balance on placement wires does not hold once the tree is
-routed: on the grade's own netlist it left 0.347 ns at ss. The grade's
-antenna stage therefore balances the routed tree on extracted wires at ss
-(``flow/fast/clock_balance.tcl``). It sizes the clock cells of ``clk`` below
-the trunk one step at a time from the top of the tree down, a cell over the
-latest pins a size up and one over the earliest a size down or, at its
-smallest size, behind a clock delay cell. A step stands only where the
-spread of all clock pins narrows and no pin's slew goes over 0.22 ns at ss,
-and the resized cells' nets are routed again. The clock report also gives
-each corner's largest clock pin slew, and holds every clock pin to 150 ps at
-tt, with 135 ps as the tree's aim.
+routed: on the grade's own netlist it left 0.347 ns at ss on the layout
+tool's extraction, and 0.58 ns on OpenROAD's. The grade's antenna stage
+therefore balances the routed tree (``flow/fast/clock_balance.tcl``) on
+OpenROAD's extraction, in passes. Each pass extracts the layout afresh and
+sizes the clock cells of ``clk`` below the trunk one step at a time from the
+top of the tree down, a cell over the latest pins a size up and one over the
+earliest a size down or, at its smallest size, behind a clock delay cell. A
+step stands where the spread of the clock pins narrows, or keeps it and draws
+pins out of the 50 ps windows at its ends, and where no pin's slew goes over
+0.22 ns at ss. The changed cells' nets are then routed again, and the next
+pass starts from their routed wires, up to five passes or a derated spread of
+0.28 ns. A pass that narrows the spread by less than 5 ps is taken back
+whole, and the last pass only sizes, since a delay cell's new nets are timed
+without wires until they are routed. The clock report also gives each
+corner's largest clock pin slew, and holds every clock pin to 150 ps at tt,
+with 135 ps as the tree's aim.
 
 A tree designed by hand was tried: a binary spine down the central channel
 to one tap per band of the core, a copy of each clock gate per band of its
@@ -697,9 +712,14 @@ The repairs see no slew on a net that a mode holds by case analysis, and at
 8.33 ns they strung the ``scan_mode`` net to the scan output gates with
 ``inv_1`` cells whose slew sign-off found at 1.8 ns. The grade's antenna
 stage therefore times the routed layout once more with ``scan_mode`` and
-``scan_en`` freed, and gives the driver of each net whose slew they had
-hidden, and that is over 0.60 ns at ss (80% of the limit), the smallest
-larger size of its cell, with every other cell locked.
+``scan_en`` freed, on OpenROAD's extraction, and gives the driver of each net
+whose slew is over 0.60 ns at ss (80% of the limit) the smallest larger size
+of its cell that brings it under, with every other cell locked; a grown cell
+that finds no room among them is legalized with its neighbours free, and the
+nets of every cell that moved are routed again. It runs ahead of the clock
+balance. In the release 1.2 run only the nets that the held inputs hid were
+repaired there, and a repair net whose antenna diode came after the route
+stage's repair reached 0.764 ns at sign-off.
 
 The utilization (cell area over the placeable core) is recorded after every
 stage by ``scripts/utilization.py``. The grade starts at 54.9%, as the

@@ -149,7 +149,9 @@ floorplan                utilization, keep-outs, pins, macro grid offsets,      
 flow checks              constraints, placement, supplies, routing and slack    ``make check-flow``
                          against the pending list
 clock report             SRAM clock pins within 0.5 ns of the flops' mean at    ``make clock-report``
-                         ss, ff and tt; insertion delay and skew reported
+                         ss, ff and tt; insertion delay and skew reported;      (``clock-report-bad``, also
+                         on OpenROAD's extraction of the routed DEF             on a DEF that OpenROAD
+                                                                                cannot read)
 hand-off views           every view present, the shift models among them,       ``make handoff``,
                          agreeing with the netlist's ports, the die, the        ``make eco-handoff``,
                          corner order of its delays and the build's period      ``make fast-handoff``

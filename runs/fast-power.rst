@@ -155,7 +155,108 @@ Trial b2, the same build with every cell open to sizing and six rounds
 with 21 cells, and measured 0.323 ns. Both miss the 0.30 ns goal: the nets
 routed again after sizing, and the clock report's extraction, put back about
 0.1 ns of what the balance had taken out on the first extraction. A balance
-that routes and extracts again after each round was not built.
+that routes and extracts again after each round was not built for that run.
+
+Sign-off's extraction
+---------------------
+
+The release 1.2 run's sign-off found one net 14 ps over the slew limit that
+the flow had repaired to 0.60 ns, so its layout was timed again with each
+extraction (``laypnr`` and ``sta`` sessions on the release run's
+``final.odb``, same Liberty, SDC and derates). laypnr's own extraction and
+OpenROAD's, which sign-off runs, used the same rules, yet:
+
+=================================================  ==============  =============
+figure at ss, release 1.2 grade                    laypnr's        OpenROAD's
+                                                   extraction      (sign-off's)
+=================================================  ==============  =============
+slew at the load of ``net18589``                   0.681 ns        0.765 ns
+``clk`` arrival, control's earliest flop            5.767 ns        5.831 ns
+``clk`` arrival, resampler's read register          6.082 ns        6.324 ns
+``clk`` skew over all flops (clock report)          0.339 ns        0.518 ns
+latest SRAM clock pin from the flops' mean          +0.209 ns       +0.317 ns
+=================================================  ==============  =============
+
+OpenROAD's SPEF of the same DEF equals sign-off's net for net (``net18589``:
+0.251032 pF in both). The difference gathers on long clock wires: the
+resampler's gated branch, whose nets are driven by ``clkbuf_16`` cells at
+slews of 0.42 to 0.49 ns, came out 0.24 ns later, the control's short branch
+0.06 ns later. Every figure that the flow and the clock reports had given for
+skew therefore read low, release 1.1's 0.299 ns among them. The clock report
+(``--extract-def``) and the grade's routed slew repair and clock balance now
+time OpenROAD's extraction. On it, the release 1.0 baseline, which stays
+frozen, has ``clk`` skew 0.762 ns at ss and the smoothing filter's SRAM clock
+pins up to +0.586 ns from the flops' mean, over their 0.5 ns bound (tt
++0.335 ns, ff +0.202 ns); the ECO database has 0.606 ns and +0.410 ns, within
+it. Sign-off's timing, on the same extraction, passes setup and hold for
+both.
+
+Balance in passes
+-----------------
+
+The balance became passes: extract with OpenROAD, size and delay the cells,
+route the changed nets, and start the next pass from a fresh extraction. A
+step also stands where it keeps the spread and draws the sampled pins out of
+the windows at its two ends, so that several branches that tie near an end
+move one after another; each leaf's earliest and latest clock pin stand for
+its pins, which keeps a trial near a second. All trials ran the grade's
+antenna stage alone on the release 1.2 run's routed database (its
+``6_route.odb``), so they start from the same layout; spreads are the
+balance's own, on derated arrivals (about 5% over plain ones), and skews
+the clock report's, plain.
+
+======  ==========================================  =================  ===========
+trial   change                                      balance, derated   skew, plain
+                                                    (first / routed)   (ns)
+======  ==========================================  =================  ===========
+b3      steps stand that take pins from within      0.590 / --         --
+        5 ps of either end; 30 ps window
+b4      pins anywhere in a 50 ps window count,      0.590 / 0.304      --
+        400 trials a pass, three passes
+b5      b4, with delay cells ahead of whole         0.590 / --         --
+        branches
+b6      b5, with a repeater halfway along the       0.590 / --         --
+        long wire of a late branch
+b7      b4, five passes, slew repair first          0.584 / 0.343      0.327
+        (commit 4a9ad99)
+b8      b7; a pass that narrows the sampled spread  0.584 / 0.310      0.290
+        by less than 5 ps is taken back, the last
+        pass only sizes
+b9      b8, with delay cells of earlier passes      0.584 / 0.310      0.290
+        stepped along the ladder of delays
+        (commit 29f29fc)
+======  ==========================================  =================  ===========
+
+b3 took 13 minutes a round for 10 steps, since few pins lie within 5 ps of
+an end, and was stopped. b4 reached 0.304 ns after three passes, but its
+slew repair, which then ran after the balance, could not legalize 53 grown
+drivers among locked cells (``DPL-0033``). b5 and b6 spent their trials on
+large branches that the balance mostly refused, and stood at 0.441 and
+0.401 ns sampled where b4 stood at 0.373 and 0.365 ns, so they were stopped
+and not kept. b7 showed the passes' weakness: a delay cell's new nets have
+no wires until they are routed, and routed, a leaf behind one came out up to
+0.19 ns later than its estimate (pass 3 began at 0.492 ns after pass 2 had
+ended at 0.284 ns sampled). Pass 3 mended that, but pass 4's reroute made a
+new late leaf (``clkbuf_leaf_68__0591_``, 6.738 ns) and no pass was left. On
+b7's layout sign-off passed slack, electrical, clocks, antenna and power:
+setup +0.122 ns, hold +0.002 ns at ff (paths into the delayed leaves of the
+input port and the control), 170.53 mW, and the clock report gave 0.327 ns
+at ss, 0.192 ns at tt, 0.140 ns at ff, SRAM pins within -0.097 to +0.117 ns
+of the mean at ss, and a largest clock pin slew of 138 ps at tt.
+
+b8 and b9 stopped after three passes: pass 4 made ten steps that kept the
+spread at 0.310 ns and was taken back, so the layout is that of pass 3's
+routing, measured afresh. Their layouts are equal (the same DEF sums), since
+the one ladder step of b9 fell in the pass that was taken back. On b8's
+layout sign-off passed slack, electrical, clocks, antenna and power: setup
++0.254 ns at ss, hold +0.036 ns at ff, 170.60 mW, and the clock report met
+every bound: ``clk`` skew 0.290 ns at ss, 0.191 ns at tt and 0.117 ns at ff,
+SRAM pins within -0.078 to +0.163 ns of the mean at ss (-0.058 to +0.118 at
+tt, -0.037 to +0.065 at ff), and a largest clock pin slew of 138 ps at tt
+(46 pins over the 135 ps aim). The slew repair had resized 61 drivers, of
+which some found no room among locked cells, so every cell was legalized and
+4 more moved. The balance added 14 ``clkbuf_2`` delay cells and resized
+106 clock cells. b9's scripts are the release 1.3 run's.
 
 Not run, and open
 -----------------

@@ -122,7 +122,12 @@ of the commit named with the change that the record gives. Power is sign-off's
 workload power at tt, and skew and slew come from the grade's clock report
 (``clk`` at ss, clock pins at tt); a dash marks a figure that was not
 measured. rel1.2 is the grade of the release 1.2 run (``runs/release-1.2.rst``),
-with sign-off's slacks. g1 stopped after placement, and its slacks are placed ones. p4's
+with sign-off's slacks. Up to rel1.2 the skews are the clock report's on the
+layout tool's extraction, which reads long clock wires faster than sign-off's
+(rel1.2 reads 0.518 ns on OpenROAD's); b7 to b9 are on OpenROAD's, with
+sign-off's slacks. b3 to b9 ran the antenna stage alone on rel1.2's routed
+database; b3 to b6 and b8 ran uncommitted states of the balance on top of the
+commit named, which ``runs/fast-power.rst`` describes. g1 stopped after placement, and its slacks are placed ones. p4's
 skew is that of the same scripts rebuilt at 8 threads, and the designed
 tree's scripts (d1 to d4) stayed in their worktrees, since the tree was not
 taken.
@@ -145,6 +150,22 @@ d4      1721b3e  final    +0.075    +0.115     d2, leaves       0.637     206   
 b2      369b5c5  final    --        --         balance on       0.323     --        --
                                                every cell
 rel1.2  fde68c6  final    +0.235    +0.077     release 1.2      0.339     125       170.78
+b3      d9384ed  antenna  --        --         balance in       --        --        --
+                                               passes, 5 ps
+                                               ends; stopped
+b4      d9384ed  antenna  --        --         50 ps windows,   --        --        --
+                                               3 passes; slew
+                                               repair failed
+b5      d9384ed  antenna  --        --         b4, branch       --        --        --
+                                               delays; stopped
+b6      d9384ed  antenna  --        --         b5, repeaters;   --        --        --
+                                               stopped
+b7      4a9ad99  final    +0.122    +0.002     5 passes, slew   0.327     138       170.53
+                                               repair first
+b8      4a9ad99  final    +0.254    +0.036     b7, weak pass    0.290     138       170.60
+                                               taken back
+b9      29f29fc  final    +0.254    +0.036     b8 and delay     0.290     138       170.60
+                                               ladder
 v1      1721b3e  final    +0.219    +0.121     power test       --        --        175.44
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 
