@@ -150,8 +150,9 @@ flow checks              constraints, placement, supplies, routing and slack    
                          against the pending list
 clock report             SRAM clock pins within 0.5 ns of the flops' mean at    ``make clock-report``
                          ss, ff and tt; insertion delay and skew reported;      (``clock-report-bad``, also
-                         on OpenROAD's extraction of the routed DEF             on a DEF that OpenROAD
-                                                                                cannot read)
+                         on OpenROAD's extraction of the routed DEF; the        on a DEF that OpenROAD
+                         frozen baseline's pins over the bound at ss shown as   cannot read, and on a
+                         a listed miss (``signoff/pending``)                    listing without its row)
 hand-off views           every view present, the shift models among them,       ``make handoff``,
                          agreeing with the netlist's ports, the die, the        ``make eco-handoff``,
                          corner order of its delays and the build's period      ``make fast-handoff``

@@ -135,13 +135,15 @@ unit-rows-bad:
 	@$(call unit_rows_bad,bad_component,cannot read component .*u_ring.count_reg)
 	@echo "unit-rows-bad: the report failed on both DEFs as it must"
 
-# Measure the clock trees of the routed layout at every corner, on OpenROAD's extraction, which sign-off runs
+# Measure the clock trees of the routed layout at every corner, on OpenROAD's extraction, which sign-off runs.
+# The frozen baseline's SRAM clock pins over the 0.5 ns bound at ss are a listed miss (signoff/pending).
 clock_report_tool = $(call layout_run,{log},scripts/clock_report.tcl)
 clock-report: $(call stage_db,final)
 	python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) --extract-def $(LAYOUT_DIR)/final.def \
-	  --out $(LAYOUT_DIR)/clock_report
+	  --listed baseline_sram_clock_offset slow --out $(LAYOUT_DIR)/clock_report
 
-# Show that the clock report fails on an SRAM clocked late, on clock pin slews over the bound, and on an extraction that fails.
+# Show that the clock report fails on an SRAM clocked late, on clock pin slews over the bound, on an extraction that
+# fails, and on a listing whose pending row is missing, and that a listing holds at its own corner only.
 # The slew run lifts the SRAM offset bound, so that the slew bound is the only one left to fail.
 clock_bad_report = python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(LAYOUT_DIR) \
 	  --netlist tests/cases/clock_bad/clock_bad.v --top clock_bad --sdc tests/cases/clock_bad/clock_bad.sdc --clocks clk
@@ -167,6 +169,21 @@ clock-report-bad: $(views)
 	if ! grep -q "^FAIL slow: OpenROAD's extraction exited with " $(LAYOUT_DIR)/clock_report_bad_extract/report.txt; then \
 	  echo "clock-report-bad: no failure names the extraction"; exit 1; fi; \
 	echo "clock-report-bad: the check failed on the broken extraction as it must"
+	@mkdir -p $(LAYOUT_DIR)/clock_report_bad_listed
+	@$(clock_bad_report) --corners slow --listed no_such_row slow --pending tests/cases/clock_bad/pending \
+	  --out $(LAYOUT_DIR)/clock_report_bad_listed | tee $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 2 ]; then echo "clock-report-bad: expected exit 2 for a listing without its row, got $$status"; exit 1; fi; \
+	if ! grep -q '^clock_report: --listed no_such_row is not a row of ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
+	  echo "clock-report-bad: no failure names the missing row"; exit 1; fi; \
+	echo "clock-report-bad: the check failed on a listing without its pending row as it must"
+	@$(clock_bad_report) --corners slow typical --max-pin-slew 1 --listed clock_bad_offset slow --pending tests/cases/clock_bad/pending \
+	  --out $(LAYOUT_DIR)/clock_report_bad_listed | tee $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for an offset outside the listed corner, got $$status"; exit 1; fi; \
+	if ! grep -q '^LISTED slow clk: SRAM pin memory/clk0 ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt || \
+	  ! grep -q '^FAIL typical clk: SRAM pin memory/clk0 ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt || \
+	  grep -q '^FAIL slow ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
+	  echo "clock-report-bad: the listing reached beyond its corner or missed it"; exit 1; fi; \
+	echo "clock-report-bad: the check listed the offset at ss and failed it at tt as it must"
 
 # Write the views for chip integration, one corner a session, and check them
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff

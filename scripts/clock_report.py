@@ -152,9 +152,21 @@ def report_over(failures, label, kind, rows, mean, bound):
     rows = sorted(rows, key=lambda row: -abs(row["late"] - mean))
     for row in rows[:SHOWN]:
         failures.append((MISSED, f"{label}: {kind} {row['pin']} arrives at {row['late']:.3f} ns, "
-                                 f"{row['late'] - mean:+.4f} ns from the registers' mean, over the {bound:.3f} ns bound"))
+                                 f"{row['late'] - mean:+.4f} ns from the registers' mean, over the {bound:.3f} ns bound",
+                         kind, label))
     if len(rows) > SHOWN:
-        failures.append((MISSED, f"{label}: {len(rows) - SHOWN} more {kind}s over the {bound:.3f} ns bound"))
+        failures.append((MISSED, f"{label}: {len(rows) - SHOWN} more {kind}s over the {bound:.3f} ns bound", kind, label))
+
+
+def read_pending(path):
+    """Rows of the pending list by key"""
+    rows = {}
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def pin_kind(row):
@@ -277,6 +289,9 @@ def main():
     parser.add_argument("--netlist", type=Path, help="netlist timed without parasitics instead of a database")
     parser.add_argument("--extract-def", type=Path, metavar="DEF",
                         help="routed DEF of the database, extracted by OpenROAD, sign-off's extractor, instead of the timing tool")
+    parser.add_argument("--listed", nargs=2, metavar=("KEY", "CORNER"),
+                        help="pending row that lists the clk SRAM pin offsets over the bound at CORNER as an open miss")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--top")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/fse_func.sdc"))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
@@ -309,6 +324,20 @@ def main():
     if args.kit_dir:
         print(f"clock_report: cells and extraction rules of {args.kit_dir}", flush=True)
 
+    # Read the pending row that lists SRAM pin offsets as an open miss, where one is named
+    listed_key = listed_corner = listed_reason = None
+    if args.listed:
+        listed_key, listed_corner = args.listed
+        if listed_corner not in CORNERS:
+            parser.error(f"--listed names no corner of {', '.join(CORNERS)}: {listed_corner}")
+        if not args.pending.exists():
+            print(f"clock_report: missing {args.pending}")
+            return UNMEASURED
+        listed_reason = read_pending(args.pending).get(listed_key)
+        if listed_reason is None:
+            print(f"clock_report: --listed {listed_key} is not a row of {args.pending}")
+            return UNMEASURED
+
     # Time one corner per session, since corners in one session mix their clock latencies
     failures = []
     offsets = [["corner", "clock", "kind", "pin", "arrival", "offset"]]
@@ -326,11 +355,22 @@ def main():
     offsets_file.write_text("".join("\t".join(row) + "\n" for row in offsets))
     print(f"clock_report: offsets written to {offsets_file}, arrivals of every sink to {args.out}/CORNER.tsv")
 
-    for code, text in failures:
+    # Show the SRAM pin offsets that a pending row lists as an open miss at its corner; every other failure fails
+    unlisted = []
+    for failure in failures:
+        code, text = failure[:2]
+        if listed_reason is not None and failure[2:] == ("SRAM pin", f"{listed_corner} clk"):
+            print(f"LISTED {text} (pending {listed_key}: {listed_reason})")
+        else:
+            unlisted.append((code, text))
+    for code, text in unlisted:
         print(f"FAIL {text}")
-    if failures:
-        print(f"clock_report: {len(failures)} failures")
-        return max(code for code, text in failures)
+    if unlisted:
+        print(f"clock_report: {len(unlisted)} failures")
+        return max(code for code, text in unlisted)
+    if len(unlisted) < len(failures):
+        print(f"clock_report: every bound met at {', '.join(args.corners)} but the listed SRAM pin offsets")
+        return 0
     print(f"clock_report: every bound met at {', '.join(args.corners)}")
     return 0
 
