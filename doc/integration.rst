@@ -108,7 +108,7 @@ allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
 The builds' power on the simulated workload at tt, from sign-off's power
-check on each build in the release 1.2 run, is below. Each SRAM counts its
+check on each build in the release 1.3 run, is below. Each SRAM counts its
 typical-only Liberty power and a fixed 5 mW, so every figure is an estimate.
 The grade runs the workload in 821,846 ns against 894,720 ns at 9.09 ns, so
 compare the builds by energy as well as by power. ``make power-breakdown``
@@ -119,19 +119,19 @@ part, mW (nJ over the workload)   baseline       ECO database   120 MHz grade
 ================================  =============  =============  =============
 SRAMs, fixed allowance            70.00 (62630)  70.00 (62630)  70.00 (57529)
 SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23354)
-registers                         36.23 (32420)  36.35 (32520)  34.88 (28665)
-clock tree and gates              16.50 (14759)  16.96 (15178)  21.52 (17683)
-timing repair buffers             6.72 (6012)    7.14 (6391)    8.45 (6945)
+registers                         36.24 (32420)  36.35 (32520)  34.88 (28664)
+clock tree and gates              16.50 (14759)  16.96 (15178)  21.34 (17537)
+timing repair buffers             6.72 (6012)    7.14 (6391)    8.44 (6938)
 the units' logic                  4.61 (4127)    4.72 (4224)    5.73 (4711)
-slew and load repair buffers      0.80 (715)     0.85 (760)     1.39 (1139)
+slew and load repair buffers      0.80 (715)     0.85 (760)     1.39 (1142)
 other cells                       0.69 (615)     0.73 (654)     0.40 (332)
-total                             161.66         162.87         170.78
-                                  (144638)       (145721)       (140357)
+total                             161.66         162.87         170.60
+                                  (144638)       (145721)       (140206)
 ================================  =============  =============  =============
 
-The grade draws 7.9 mW more than the ECO database, for which the top level's
+The grade draws 7.7 mW more than the ECO database, for which the top level's
 supply and power plan for this place was made, against a goal of none more.
-Plan its place for 170.8 mW, or for the ECO database's 162.9 mW only when
+Plan its place for 170.6 mW, or for the ECO database's 162.9 mW only when
 the block runs at 110 MHz.
 
 Clocks
@@ -149,46 +149,47 @@ stream to them.
 build         corner  ``clk`` flops min / mean   ``clk`` port registers from  ``ring_clk`` flops
                       / max (ns)                 the mean, worst (ns)         min / mean / max (ns)
 ============  ======  =========================  ===========================  =========================
-baseline      ss      5.635 / 5.770 / 6.299      +0.139                       3.435 / 3.467 / 3.567
-baseline      tt      3.119 / 3.199 / 3.488      +0.076                       1.929 / 1.946 / 1.998
-baseline      ff      2.058 / 2.110 / 2.291      +0.040                       1.271 / 1.284 / 1.320
-ECO database  ss      5.780 / 5.919 / 6.344      +0.215                       3.548 / 3.578 / 3.680
-ECO database  tt      3.199 / 3.281 / 3.531      +0.116                       1.994 / 2.010 / 2.062
-ECO database  ff      2.107 / 2.160 / 2.318      +0.072                       1.309 / 1.321 / 1.358
-120 MHz       ss      5.767 / 5.897 / 6.106      +0.128                       3.945 / 3.968 / 3.998
+baseline      ss      5.756 / 5.902 / 6.518      +0.164                       3.525 / 3.556 / 3.667
+baseline      tt      3.180 / 3.288 / 3.647      -0.101                       1.987 / 2.004 / 2.065
+baseline      ff      2.100 / 2.167 / 2.391      -0.063                       1.306 / 1.319 / 1.355
+ECO database  ss      5.895 / 6.060 / 6.501      +0.211                       3.643 / 3.674 / 3.776
+ECO database  tt      3.256 / 3.375 / 3.634      +0.118                       2.054 / 2.070 / 2.124
+ECO database  ff      2.146 / 2.221 / 2.383      +0.076                       1.347 / 1.359 / 1.396
+120 MHz       ss      6.029 / 6.161 / 6.319      +0.156                       4.043 / 4.061 / 4.102
 grade
-120 MHz       tt      3.170 / 3.259 / 3.391      -0.085                       2.213 / 2.226 / 2.245
+120 MHz       tt      3.341 / 3.416 / 3.532      +0.092                       2.271 / 2.284 / 2.311
 grade
-120 MHz       ff      2.089 / 2.145 / 2.215      -0.056                       1.453 / 1.466 / 1.477
+120 MHz       ff      2.195 / 2.243 / 2.311      +0.068                       1.491 / 1.503 / 1.517
 grade
 ============  ======  =========================  ===========================  =========================
 
 The arrivals are without derates, from ``make clock-report``, ``make
-eco-clock-report`` and ``make fast-clock-report``, each build on its own kit:
-the baseline's and the ECO database's in the release 1.1 run
-(``runs/release-1.1.rst``), whose final DEFs the release 1.2 run rebuilt byte
-for byte, and the grade's in the release 1.2 run. The SRAM clock pins lie
-within +0.48 ns (baseline) and +0.39 ns (ECO database) of the flops' mean at
-ss, and those figures rest on the SRAM's typical-only view, so they are
-estimates.
+eco-clock-report`` and ``make fast-clock-report`` in the release 1.3 run
+(``runs/release-1.3.rst``), each build on its own kit, on OpenROAD's
+extraction of the final DEF, the extractor that sign-off runs. Earlier
+releases gave these figures on the layout tool's own extraction, which reads
+long clock wires faster: take these in their place. The baseline's and the
+ECO database's layouts are release 1.0's, byte for byte.
 
-The grade in the table is the layout of the release 1.2 run
-(``runs/release-1.2.rst``), on the updated kit. It does not sign off (one net
-over the slew limit, and the power goal), so the signed-off 120 MHz layout
-stays release 1.1's, whose figures are in ``runs/release-1.1.rst``. Its mean ``clk`` arrival is
-0.022 ns (ss), 0.022 ns (tt) and 0.015 ns (ff) earlier than the ECO
-database's, and its mean ``ring_clk`` arrival 0.390, 0.216 and 0.145 ns
+The SRAM clock pins lie within -0.101 to +0.586 ns of the flops' mean at ss
+in the baseline, over the 0.5 ns bound at the smoothing filter's three
+SRAMs (a listed miss; sign-off's setup and hold, which time the same
+arrivals, pass), within -0.095 to +0.410 ns in the ECO database, and within
+-0.078 to +0.163 ns in the grade. Those figures rest on the SRAM's
+typical-only view, so they are estimates.
+
+The grade in the table is the layout of the release 1.3 run, on the updated
+kit. It passes every sign-off check but the power goal. Its mean ``clk``
+arrival is 0.101 ns (ss), 0.041 ns (tt) and 0.022 ns (ff) later than the
+ECO database's, and its mean ``ring_clk`` arrival 0.387, 0.214 and 0.144 ns
 later, so if you balanced your streams to the ECO database you must take up
-those differences when you swap in the grade. Release 1.1's grade was
-0.006 ns earlier in ``clk`` at ss and 0.126 ns later in ``ring_clk``. The
-grade's SRAM clock pins lie within -0.080 to +0.209 ns of the flops' mean at
-ss (estimates, as above), and its largest clock pin slew at tt is 125 ps.
-
-The grade's ``clk`` skew at ss is 0.339 ns, over its goal of 0.30 ns (tt
-0.222 ns, ff 0.125 ns). The tree builder's tree is balanced again on the
-routed wires by sizing its cells, and that balance stopped at this spread, so
-time your hold paths into the block with that skew in mind and measure it
-again on any other build of the grade.
+those differences when you swap in the grade. Its ``clk`` skew is 0.290 ns
+at ss (goal 0.30 ns), 0.191 ns at tt and 0.117 ns at ff, and its largest
+clock pin slew at tt is 138 ps. The routed clock balance held back the
+earliest leaves, the control's and the input port's among them, by delay
+cells and smaller buffers, which took the worst hold slack at ff to
++0.036 ns on register stages from the smoothing filter into the stream
+ports; time your hold paths into the block with the skew in mind.
 
 Resets and scan
 ---------------

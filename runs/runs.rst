@@ -121,8 +121,8 @@ The grade's power trials (``runs/fast-power.rst``) were built from worktrees
 of the commit named with the change that the record gives. Power is sign-off's
 workload power at tt, and skew and slew come from the grade's clock report
 (``clk`` at ss, clock pins at tt); a dash marks a figure that was not
-measured. rel1.2 is the grade of the release 1.2 run (``runs/release-1.2.rst``),
-with sign-off's slacks. Up to rel1.2 the skews are the clock report's on the
+measured. rel1.2 and rel1.3 are the grades of the release 1.2 and 1.3 runs
+(``runs/release-1.2.rst``, ``runs/release-1.3.rst``), with sign-off's slacks. Up to rel1.2 the skews are the clock report's on the
 layout tool's extraction, which reads long clock wires faster than sign-off's
 (rel1.2 reads 0.518 ns on OpenROAD's); b7 to b9 are on OpenROAD's, with
 sign-off's slacks. b3 to b9 ran the antenna stage alone on rel1.2's routed
@@ -166,6 +166,7 @@ b8      4a9ad99  final    +0.254    +0.036     b7, weak pass    0.290     138   
                                                taken back
 b9      29f29fc  final    +0.254    +0.036     b8 and delay     0.290     138       170.60
                                                ladder
+rel1.3  58d9f99  final    +0.254    +0.036     release 1.3      0.290     138       170.60
 v1      1721b3e  final    +0.219    +0.121     power test       --        --        175.44
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 
