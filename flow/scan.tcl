@@ -325,6 +325,24 @@ proc scan_stitch {} {
   }
   close $report
 
+  # Hang the test input of every clock gate that synthesis inferred on scan_en.
+  # Synthesis ties it low, so the flops behind a closed gate would not shift. The RTL's own gates keep scan_mode.
+  set scan_mode_net [[$block findBTerm scan_mode] getNet]
+  set inferred_gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sce [$inst findITerm SCE]
+    if {[$sce getNet] eq $scan_mode_net} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend sce_loads [list $sce $x $y]
+    incr inferred_gates
+  }
+  puts "scan: $inferred_gates inferred clock gates take their test input from scan_en"
+
   # Drive scan_en and scan_mode from their ports through trees with a root buffer each.
   # The root is placed by hand, because buffer_ports leaves out an input under case analysis.
   foreach port_name {scan_en scan_mode} prefix {scan_enable scan_mode} {
