@@ -45,10 +45,17 @@ read_rtl -top fse_top {*}$sources
 # Name the resets
 set_reset_inputs {rst_n ring_rst_n}
 
-# Keep registers as written, for the register-by-register proofs
+# Keep registers as written, for the register-by-register proofs. A grade's
+# settings file (FSE_SYNTH_GRADE) may keep them by name alone, so that their
+# enables can become clock gates; without it every register stays.
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
+if {[info exists env(FSE_SYNTH_GRADE)] && $env(FSE_SYNTH_GRADE) ne ""} {
+  puts "Reading the grade's settings $env(FSE_SYNTH_GRADE)"
+  source $env(FSE_SYNTH_GRADE)
+} else {
+  set_keep_registers
+}
 
 # Keep each unit as a module, so that its cells carry its name
 set units {fse_ring fse_ctrl fse_stream_in fse_resample fse_focus fse_mapupd fse_smooth fse_blend fse_stream_out}
