@@ -61,6 +61,10 @@ detailed_placement
 # Build one tree below each trunk, macros and flops balanced together
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 estimate_parasitics -placement
+# Set the clock gates among their flops, where a grade asks for it
+if {[info exists cts_gate_placement]} {
+  source $cts_gate_placement
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
   -sink_clustering_size $cts_cluster_size
 

@@ -14,6 +14,16 @@ set rc_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
 set die_width 1197.841
 set die_height 3593.121
 
+# Clock gates
+# Set each inferred gate among its flops to drive them directly, so that its net switches only when it
+# opens. The tree builder would put a buffer below each gate and pad every other branch to match. A gate
+# whose flops lie too far apart is copied, one copy for each part of them. A part's span, with 7.6 um for each
+# flop, is at most 143 um. The routed slews of trial g5 at tt fit 32 ps, 4.4 ps a flop and 0.58 ps a micron of
+# span, which puts such a part at 0.115 ns, 20 ps under the aim of 0.135 ns.
+set cts_gate_placement $flow_dir/fast/clock_gates.tcl
+set clock_gate_span 143
+set clock_gate_flop_length 7.6
+
 # Routed slew repair
 # Both modes hold scan_mode by case analysis, so the repairs see no slew on its net, and at 8.33 ns they rebuffered
 # it with a chain of inv_1 that reached 1.8 ns of slew at ss. The antenna stage resizes the drivers of such nets

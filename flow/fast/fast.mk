@@ -3,7 +3,7 @@
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
 FAST_NETLIST := $(FAST_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/openrcx.tcl
+FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/openrcx.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
