@@ -45,15 +45,16 @@ $(ECO_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_LIST) $(wildcar
 FAST_SYNTH_DIR := build/fast-synth
 FAST_SYNTH_DONT_USE := sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
 FAST_SYNTH_SETTINGS := tools/fast_gating.tcl
+FAST_GATING_EXCEPT ?= tools/fast_gating_except.tcl
 FAST_SYNTH_SDC := $(FAST_SYNTH_DIR)/synth.sdc
 fast-synth: $(FAST_SYNTH_DIR)/fse_top.v
 $(FAST_SYNTH_SDC): $(SYNTH_SDC) scripts/gating_sdc.py
 	mkdir -p $(FAST_SYNTH_DIR)
 	python3 scripts/gating_sdc.py $(SYNTH_SDC) $@
-$(FAST_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(FAST_SYNTH_SETTINGS) $(FAST_SYNTH_SDC) $(SYNTH_LIST) $(wildcard rtl/*.sv)
+$(FAST_SYNTH_DIR)/fse_top.v: tools/synth.tcl $(FAST_SYNTH_SETTINGS) $(FAST_GATING_EXCEPT) $(FAST_SYNTH_SDC) $(SYNTH_LIST) $(wildcard rtl/*.sv)
 	mkdir -p $(FAST_SYNTH_DIR)
 	rm -f $@
-	bash -f -o pipefail -c 'FSE_SYNTH_GRADE=$(FAST_SYNTH_SETTINGS) gatesyn --run-record $(FAST_SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(FAST_SYNTH_DIR) $(FAST_SYNTH_SDC) $(ECO_BANNED) $(FAST_SYNTH_DONT_USE) 2>&1 | tee $(FAST_SYNTH_DIR)/synth.log'
+	bash -f -o pipefail -c 'FSE_SYNTH_GRADE=$(FAST_SYNTH_SETTINGS) FSE_GATING_EXCEPT=$(FAST_GATING_EXCEPT) gatesyn --run-record $(FAST_SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_LIST) $(FAST_SYNTH_DIR) $(FAST_SYNTH_SDC) $(ECO_BANNED) $(FAST_SYNTH_DONT_USE) 2>&1 | tee $(FAST_SYNTH_DIR)/synth.log'
 	grep -q 'SEQ-011.* clock gates for ' $(FAST_SYNTH_DIR)/synth.log
 	python3 scripts/count_cells.py --freeze --limit 0 $@ | tee $(FAST_SYNTH_DIR)/cell_counts.txt
 
