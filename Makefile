@@ -11,7 +11,7 @@ include flow/fast/fast.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants release-defs release-defs-bad \
+.PHONY: model-check cases bench early ci signoff release check-flow check-flow-bad bench-mutants release-defs release-defs-bad gating-sdc-bad \
   power-breakdown fast-power power-breakdown-bad
 
 # Hold the reference model to its hand-computed values and the cases to the model
@@ -93,6 +93,16 @@ power-breakdown-bad:
 	if ! grep -q '^power_breakdown: FAIL .*instances.tsv:4: a power that is not a number' <<< "$$output"; then \
 	  echo "power-breakdown-bad: no failure names the unreadable line"; exit 1; fi; \
 	echo "power-breakdown-bad: the breakdown failed on the bad table as it must"
+
+# Show that the grade's synthesis constraints fail on a copy that lacks one of the bounds they leave out
+gating-sdc-bad:
+	@mkdir -p build/gating-sdc-bad
+	@output=$$(python3 scripts/gating_sdc.py tests/cases/gating_sdc_bad/fse_func.sdc build/gating-sdc-bad/synth.sdc 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "gating-sdc-bad: the constraints passed a copy without a crossing bound"; exit 1; fi; \
+	if ! grep -q "^gating-sdc: FAIL, 0 lines match .*all_registers -clock ring_clk" <<< "$$output"; then \
+	  echo "gating-sdc-bad: the copy failed for another reason"; exit 1; fi; \
+	echo "gating-sdc-bad: the constraints failed on the copy as they must"
 
 # Hold the last layout stage to the flow's checks, less what the pending list names
 LAYOUT_CHECK_STAGE ?= 6_route
