@@ -40,9 +40,14 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 0
 # The slew margin equals the placement's, because sign-off read up to 13% more slew than the rounds
 # at the far end of long nets that carry diodes.
 # The setup margin covers the rounds' selective extraction, which read 0.2 ns better than sign-off.
-repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
-  -design_args [list -slew_margin $routed_slew_margin] \
-  -setup_margin $routed_setup_margin -hold_margin $hold_margin -skip_antennas
+# A grade's settings can name a repair of its own to run instead.
+if {[info exists routed_timing_repair]} {
+  source $routed_timing_repair
+} else {
+  repair_routed_timing -extract_args [list -ext_model_file $rc_rules(slow)] \
+    -design_args [list -slew_margin $routed_slew_margin] \
+    -setup_margin $routed_setup_margin -hold_margin $hold_margin -skip_antennas
+}
 
 # Repair the antennas of the rounds' new wires with diodes, and route them.
 # The margin is small, because diodes here come after the last slew repair, and with a margin of 50%

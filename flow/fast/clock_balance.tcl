@@ -6,6 +6,7 @@
 
 source $flow_dir/fast/openrcx.tcl
 source $flow_dir/fast/reroute.tcl
+source $flow_dir/fast/routed_checks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -127,15 +128,39 @@ proc spread_text {state} {
   return "from [format %.3f $first] to [format %.3f $last] ns ([format %.3f [expr {$last - $first}]] ns)"
 }
 
+# A step stands only where it keeps every check within its margin or above where the pass found it
+proc keeps_timing {} {
+  return [expr {![llength [missed_checks $::pass_checks [timing_checks]]]}]
+}
+
+# Take the routed repair's setup margin, unless the grade gives the balance its own
+set balance_setup_margin [expr {[info exists clock_balance_setup_margin] ? $clock_balance_setup_margin : $routed_setup_margin}]
+
+# Record each clock gate's master
+set gate_family sky130_fd_sc_hd__sdlclkp_
+set gate_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+    dict set gate_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # Passes: extract, size the cells from the top of the tree down, route the changed nets again.
 # Within a pass, a cell that drives the latest pins goes a size up, and one that drives the earliest a size down or,
 # at its smallest size and where it drives clock pins, gets a delay cell ahead of it. A cell whose own pins' slew is over the aim goes a size up
 # first, where that keeps the spread. No step takes a pin's slew over the aim. The trunk and the cells above many
 # pins keep their sizes, because a step there moves whole branches and takes long to time.
+# Every step and, on a fresh extraction at both corners, every routed pass must keep setup, the clock-gating checks
+# and hold within their margins, since sizing a gate moves its own enable's check and the hold of its flops. A check
+# that was already under its margin must not fall further, within a tolerance for the routed passes. A routed pass
+# that misses is taken back whole.
 set_mode func
 set all_resized {}
+read_openrcx_spefs {slow fast}
+set checks [timing_checks]
+set start_checks $checks
+puts "clock balance: before the passes, [checks_text $checks] on OpenROAD's extraction"
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
-  read_openrcx_spef slow
   map_tree
   set all {}
   array unset sinks_of
@@ -158,6 +183,10 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   set start_state $state
   set resized {}
   set trials 0
+  set pass_checks $checks
+
+  # Open the pass, so that its routed timing can take it back, and its steps within it
+  begin_trial
   # The last pass only sizes, since a delay cell's new nets have no wires until they are routed, and routed they
   # moved a leaf by up to 0.19 ns from its estimate, which no later pass would mend
   set last_pass [expr {$pass == $clock_balance_passes}]
@@ -192,7 +221,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         incr trials
         $inst swapMaster [[ord::get_db] findMaster $next]
         set new_state [measure $all]
-        if {[better $state $new_state] && [largest_slew $pins] <= $clock_balance_slew} {
+        if {[better $state $new_state] && [largest_slew $pins] <= $clock_balance_slew && [keeps_timing]} {
           dict set resized $name 1
           incr steps
           set state $new_state
@@ -201,7 +230,8 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         }
         continue
       }
-      if {![dict exists $clock_balance_sizes $family]} {
+      # Clock gates keep the kit's sizes of the scan gate, and no other cell takes a gate's place
+      if {![dict exists $clock_balance_sizes $family] || [dict exists $gate_masters $name] && $family ne $gate_family} {
         continue
       }
       set drives [dict get $clock_balance_sizes $family]
@@ -221,6 +251,9 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
       if {$late_cell || $index > 0} {
         incr trials
         set next $family[lindex $drives [expr {$late_cell ? $index + 1 : $index - 1}]]
+        if {[[ord::get_db] findMaster $next] eq "NULL"} {
+          error "clock balance: the kit has no $next"
+        }
         set slew [largest_slew $pins]
         $inst swapMaster [[ord::get_db] findMaster $next]
         set new_state [measure $all]
@@ -230,7 +263,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         } else {
           set accept [better $state $new_state]
         }
-        if {$accept && ($new_slew <= $clock_balance_slew || $new_slew <= $slew)} {
+        if {$accept && ($new_slew <= $clock_balance_slew || $new_slew <= $slew) && [keeps_timing]} {
           dict set resized $name 1
           incr steps
           set state $new_state
@@ -252,7 +285,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
         set delay [insert_buffer -buffer_cell $cell -load_pins [list $input_pin] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_balance -net_name clk_balance]
         set new_state [measure $all]
-        if {[better $state $new_state]} {
+        if {[better $state $new_state] && [keeps_timing]} {
           end_trial -keep
           dict set resized [get_full_name $delay] 1
           incr steps
@@ -275,20 +308,44 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   set resized [dict keys $resized]
   if {[lindex $state 1] - [lindex $state 0] > [lindex $start_state 1] - [lindex $start_state 0] - 0.005} {
     end_trial -undo
+    end_trial -undo
     puts "clock balance: pass $pass narrowed the sampled spread by less than 5 ps, so its [llength $resized] steps are taken back"
     break
   }
   end_trial -keep
   puts "clock balance: pass $pass, [llength $resized] clock cells resized or added"
-  lappend all_resized {*}$resized
   reroute_changed $resized $report_dir/clock_balance_drc.rpt
+
+  # Time the routed pass, and take it back with its wiring where it misses
+  read_openrcx_spefs {slow fast}
+  set new_checks [timing_checks]
+  set missed [missed_checks $start_checks $new_checks $clock_balance_tolerance]
+  puts "clock balance: pass $pass routed, [checks_text $new_checks] on OpenROAD's extraction"
+  if {[llength $missed]} {
+    end_trial -undo
+    puts "clock balance: pass $pass left [join $missed {, }] under the margin, so its [llength $resized] steps are taken back"
+    puts "clock balance: taken back, [checks_text [timing_checks]]"
+    break
+  }
+  end_trial -keep
+  set checks $new_checks
+  lappend all_resized {*}$resized
 }
 
-# Report the routed spread on a fresh extraction, with the earliest and the latest clock pins and their drivers
-read_openrcx_spef slow
+# Check that every clock gate kept its master or took another of the scan gate's sizes
+set gate_sizes [lmap drive [dict get $clock_balance_sizes $gate_family] {string cat $gate_family $drive}]
+dict for {name master} $gate_masters {
+  set present [[[$block findInst $name] getMaster] getName]
+  if {$present ne $master && ($master ni $gate_sizes || $present ni $gate_sizes)} {
+    error "clock balance: clock gate $name changed from $master to $present"
+  }
+}
+
+# Report the routed spread on the last extraction, with the earliest and the latest clock pins and their drivers
 map_tree
 set every [concat {*}[lmap name $order {set direct($name)}]]
 puts "clock balance: [llength [lsort -unique $all_resized]] clock cells resized or added; routed, the clock pins of clk arrive [spread_text [measure $every]] at ss"
+puts "clock balance: [checks_text $checks] on OpenROAD's extraction"
 set timed [lsort -real -index 1 [lmap pin $every {list $pin [get_property $pin arrival_max_rise]}]]
 foreach entry [concat [lrange $timed 0 4] [lrange $timed end-4 end]] {
   lassign $entry pin late

@@ -3,7 +3,7 @@
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
 FAST_NETLIST := $(FAST_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/openrcx.tcl
+FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/gate_taps.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/fast/reroute.tcl flow/fast/routed_timing.tcl flow/openrcx.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
@@ -62,3 +62,28 @@ utilization-bad:
 	@if python3 scripts/utilization.py tests/cases/utilization_bad/over.def --max $(FAST_MAX_UTILIZATION); \
 	then echo "utilization-bad: the bound passed an over-full layout"; exit 1; \
 	else echo "utilization-bad: the bound failed as it must"; fi
+
+.PHONY: fast-clock-gates clock-gates-bad
+
+# Trace the test input of every clock gate in the grade's layout to scan_mode or scan_en
+CLOCK_GATE_NETLIST ?= $(FAST_DIR)/final.v
+fast-clock-gates:
+	python3 scripts/check_clock_gates.py $(CLOCK_GATE_NETLIST)
+
+# Show that the trace passes the small gated netlist and fails on each faulty test input for its own reason
+CLOCK_GATES_DIR := build/gate-test/clock_gates
+clock_gates_cases := tests/cases/clock_gates_bad
+clock-gates-bad:
+	@mkdir -p $(CLOCK_GATES_DIR)
+	@python3 scripts/check_clock_gates.py tests/cases/scan_gated/stitched.v > $(CLOCK_GATES_DIR)/good.log || \
+	  { cat $(CLOCK_GATES_DIR)/good.log; echo "clock-gates-bad: the check failed a good netlist"; exit 1; }
+	@for netlist in tied open other_net inverted; do \
+	  log=$(CLOCK_GATES_DIR)/$$netlist.log; \
+	  if python3 scripts/check_clock_gates.py $(clock_gates_cases)/$$netlist.v > $$log; then \
+	    cat $$log; echo "clock-gates-bad: the check passed $$netlist.v"; exit 1; fi; \
+	  grep "^$$netlist.v " $(clock_gates_cases)/expected.txt | cut -d ' ' -f 2- | while read -r line; do \
+	    grep -qF "clock-gates: $$line" $$log || { cat $$log; echo "clock-gates-bad: $$netlist.v did not print: $$line"; exit 1; }; \
+	  done || exit 1; \
+	  echo "clock-gates-bad: $$netlist.v failed as expected, $$(tail -n 1 $$log | cut -d ' ' -f 2-)"; \
+	done
+	@echo "clock-gates-bad: the check passed the good netlist and failed on each fault as it must"

@@ -4,9 +4,20 @@
 # locked cells, the placer legalizes again with every cell free, and the nets of every cell that moved are routed
 # again too.
 
+# Open the edits of a repair, so that its new nets get global routes to be timed on
+proc begin_changes {} {
+  remove_fillers
+  global_route -start_incremental
+  set ::changes_open 1
+}
+
 proc reroute_changed {names drc_report} {
   global block diode_master antenna_iterations routed_antenna_margin decap_masters fill_masters
-  remove_fillers
+  set opened [expr {[info exists ::changes_open] && $::changes_open}]
+  set ::changes_open 0
+  if {!$opened} {
+    remove_fillers
+  }
   set before [dict create]
   set locked {}
   foreach inst [$block getInsts] {
@@ -35,7 +46,9 @@ proc reroute_changed {names drc_report} {
     }
   }
   puts "reroute: [llength $names] changed cells, [expr {[llength $moved] - [llength $names]}] more moved"
-  global_route -start_incremental
+  if {!$opened} {
+    global_route -start_incremental
+  }
   foreach name $moved {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]

@@ -16,7 +16,7 @@ proc load_slew {net} {
 
 # Measure every signal net's load slew with the functional mode's inputs held, then with them free, and take the
 # larger. A held net shows no slew to the timer, and so to the repairs, although sign-off checks it. The route
-# stage's repairs time on laypnr's extraction, which reads less slew than sign-off's on long nets, and the antenna
+# stage's repairs time on the layout tool's extraction, which reads less slew than sign-off's on long nets, and the antenna
 # diodes come after them: in the release 1.2 run a repair net with a diode reached 0.764 ns at sign-off. Every
 # net over the limit on sign-off's extraction is repaired here.
 set block [ord::get_db_block]
