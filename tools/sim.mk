@@ -75,3 +75,108 @@ scan-sim-bad:
 	@grep -q 'wrong or unknown bits on chains \[2\]' $(SCAN_SIM_DIR)/clock_gate_off.log || \
 	  { echo "scan-sim-bad: the held clock gate failed for another reason"; exit 1; }
 	@echo "scan-sim-bad: the check failed on both broken netlists as it must"
+
+# Scan flush and capture of the 120 MHz grade's gated layout, with the functional enable of every clock gate held low
+GATED_SCAN_NETLIST ?= $(FAST_DIR)/4_place.v
+GATED_SCAN_REPORT ?= $(FAST_DIR)/reports/scan_chains.rpt
+GATED_SCAN_DIR := build/gate-test
+gated_cases := tests/cases/scan_gated
+
+.PHONY: fast-scan-sim fast-scan-capture scan-gated-small fast-scan-sim-bad fast-scan-capture-bad
+
+# Refuse a gated netlist that is missing or older than its placed database
+define gated_netlist_check
+	@test -f $(GATED_SCAN_NETLIST) || { echo "$(1): FAIL, no netlist $(GATED_SCAN_NETLIST)"; exit 1; }
+	@test ! $(dir $(GATED_SCAN_NETLIST))4_place.odb -nt $(GATED_SCAN_NETLIST) || \
+	  { echo "$(1): FAIL, $(GATED_SCAN_NETLIST) is older than the placed database"; exit 1; }
+endef
+
+# Shift every chain of the grade's placed netlist, so that the gates open only through their test inputs
+fast-scan-sim:
+	$(call gated_netlist_check,fast-scan-sim)
+	$(scan_sim_run) --hold-gates --netlist $(GATED_SCAN_NETLIST) --chain-report $(GATED_SCAN_REPORT) \
+	  --work $(GATED_SCAN_DIR)/flush
+
+# Load a random pattern, capture one edge with scan_en low, and unload it
+fast-scan-capture:
+	$(call gated_netlist_check,fast-scan-capture)
+	$(scan_sim_run) --capture --netlist $(GATED_SCAN_NETLIST) --chain-report $(GATED_SCAN_REPORT) \
+	  --work $(GATED_SCAN_DIR)/capture
+
+# Shift and capture the small gated case
+scan-gated-small:
+	$(scan_sim_run) --hold-gates --netlist $(gated_cases)/stitched.v --work $(GATED_SCAN_DIR)/small_flush
+	$(scan_sim_run) --capture --netlist $(gated_cases)/stitched.v --work $(GATED_SCAN_DIR)/small_capture
+
+# Show that the held shift fails on an inferred gate whose test input is tied low
+fast-scan-sim-bad: scan-gated-small
+	@set -o pipefail; if $(scan_sim_run) --hold-gates --netlist $(gated_cases)/sce_tied.v --work $(GATED_SCAN_DIR)/sce_tied \
+	  | tee $(GATED_SCAN_DIR)/sce_tied.log; then echo "fast-scan-sim-bad: the shift passed a gate tied off"; exit 1; fi
+	@grep -q 'FAIL, .*wrong or unknown bits on chains \[1\]$$' $(GATED_SCAN_DIR)/sce_tied.log || \
+	  { echo "fast-scan-sim-bad: the tied gate failed for another reason"; exit 1; }
+	@echo "fast-scan-sim-bad: the shift failed on the tied gate as it must"
+
+# Show that the capture fails on an inferred gate whose test input is scan_mode, which holds it open
+fast-scan-capture-bad: scan-gated-small
+	@set -o pipefail; if $(scan_sim_run) --capture --netlist $(gated_cases)/sce_on_scan_mode.v \
+	  --work $(GATED_SCAN_DIR)/sce_on_scan_mode | tee $(GATED_SCAN_DIR)/sce_on_scan_mode.log; \
+	  then echo "fast-scan-capture-bad: the capture passed a gate held open"; exit 1; fi
+	@grep -q 'FAIL, .*flops behind inferred gates changed or unknown after capture on chains \[2\]$$' \
+	  $(GATED_SCAN_DIR)/sce_on_scan_mode.log || \
+	  { echo "fast-scan-capture-bad: the open gate failed for another reason"; exit 1; }
+	@echo "fast-scan-capture-bad: the capture failed on the open gate as it must"
+
+# Clock and load rates of the grade's inferred clock gates on the sign-off workload, and what each set saves
+GATING_NETLIST ?= build/fast-synth/fse_top.v
+GATING_SETS_DIR ?= build/gating-sets
+GATING_WORKLOAD := +test=workload +period_ns=8.33
+gating_bench = $(GATING_SETS_DIR)/obj/fse_tb_gates
+# Verilator skips specify blocks by itself and refuses -nospecify
+gating_cells = $(filter-out -nospecify,$(sim_cells))
+gating_cases := tests/cases/enable_sets_bad
+enable_sets_run = python3 scripts/enable_sets.py
+
+.PHONY: fast-gating-sets enable-sets-bad
+
+# Count each gate's clock and enable edges in a copy of the netlist, then reckon the sets
+fast-gating-sets:
+	@test -f $(GATING_NETLIST) || { echo "fast-gating-sets: FAIL, no netlist $(GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(GATING_SETS_DIR)
+	python3 scripts/gate_monitor.py $(GATING_NETLIST) --netlist-out $(GATING_SETS_DIR)/fse_top_counted.v \
+	  --monitor-out $(GATING_SETS_DIR)/gate_monitor.sv
+	@echo "fast-gating-sets: building the workload bench in $(GATING_SETS_DIR)/obj"
+	@poppy verilate --binary --timing --x-initial unique --x-assign unique -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style $(gating_cells) --top-module fse_tb --Mdir $(GATING_SETS_DIR)/obj -o fse_tb_gates \
+	  $(SIM_SRAM_MODEL) $(GATING_SETS_DIR)/gate_monitor.sv $(GATING_SETS_DIR)/fse_top_counted.v tb/fse_tb.sv \
+	  > $(GATING_SETS_DIR)/verilate.log 2>&1 || \
+	  { tail -20 $(GATING_SETS_DIR)/verilate.log; echo "fast-gating-sets: FAIL, the bench did not build"; exit 1; }
+	rm -f $(GATING_SETS_DIR)/counts.tsv
+	bash -o pipefail -c '$(gating_bench) $(GATING_WORKLOAD) +verilator+rand+reset+2 +verilator+seed+1 \
+	  +gate_counts=$(GATING_SETS_DIR)/counts.tsv 2>&1 | tee $(GATING_SETS_DIR)/workload.log'
+	@grep -q '^BENCH PASS' $(GATING_SETS_DIR)/workload.log || { echo "fast-gating-sets: FAIL, the workload failed"; exit 1; }
+	bash -o pipefail -c '$(enable_sets_run) --netlist $(GATING_NETLIST) --counts $(GATING_SETS_DIR)/counts.tsv \
+	  --table $(GATING_SETS_DIR)/enable_sets.tsv --except-file $(GATING_SETS_DIR)/gating_except.tcl \
+	  | tee $(GATING_SETS_DIR)/enable_sets.log'
+
+# Show that the reckoning fails on an unreadable counts line and on a missing counts file
+enable-sets-bad:
+	@mkdir -p $(GATING_SETS_DIR)/bad
+	@tr ' ' '\t' < $(gating_cases)/counts.tsv > $(GATING_SETS_DIR)/bad/counts_mended.tsv
+	@$(enable_sets_run) --netlist $(gating_cases)/netlist.v --counts $(GATING_SETS_DIR)/bad/counts_mended.tsv \
+	  --table $(GATING_SETS_DIR)/bad/mended.tsv --except-file $(GATING_SETS_DIR)/bad/mended.tcl \
+	  > $(GATING_SETS_DIR)/bad/mended.log || \
+	  { cat $(GATING_SETS_DIR)/bad/mended.log; echo "enable-sets-bad: the case fails even with its line mended"; exit 1; }
+	@echo "enable-sets-bad: the case passes with its line mended"
+	@if $(enable_sets_run) --netlist $(gating_cases)/netlist.v --counts $(gating_cases)/counts.tsv \
+	  --table $(GATING_SETS_DIR)/bad/line.tsv --except-file $(GATING_SETS_DIR)/bad/line.tcl \
+	  > $(GATING_SETS_DIR)/bad/line.log; then echo "enable-sets-bad: the reckoning passed an unreadable line"; exit 1; fi
+	@cat $(GATING_SETS_DIR)/bad/line.log
+	@grep -q 'FAIL, $(gating_cases)/counts.tsv line 5 cannot be read' $(GATING_SETS_DIR)/bad/line.log || \
+	  { echo "enable-sets-bad: the unreadable line failed for another reason"; exit 1; }
+	@if $(enable_sets_run) --netlist $(gating_cases)/netlist.v --counts $(gating_cases)/missing.tsv \
+	  --table $(GATING_SETS_DIR)/bad/missing.tsv --except-file $(GATING_SETS_DIR)/bad/missing.tcl \
+	  > $(GATING_SETS_DIR)/bad/missing.log; then echo "enable-sets-bad: the reckoning passed a missing file"; exit 1; fi
+	@cat $(GATING_SETS_DIR)/bad/missing.log
+	@grep -q 'FAIL, cannot read the counts file $(gating_cases)/missing.tsv' $(GATING_SETS_DIR)/bad/missing.log || \
+	  { echo "enable-sets-bad: the missing file failed for another reason"; exit 1; }
+	@echo "enable-sets-bad: the reckoning failed on the unreadable line and on the missing file as it must"
