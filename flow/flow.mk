@@ -173,7 +173,7 @@ clock-report-bad: $(views)
 	@$(clock_bad_report) --corners slow --listed no_such_row slow --pending tests/cases/clock_bad/pending \
 	  --out $(LAYOUT_DIR)/clock_report_bad_listed | tee $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 2 ]; then echo "clock-report-bad: expected exit 2 for a listing without its row, got $$status"; exit 1; fi; \
-	if ! grep -q '^clock_report: --listed no_such_row is not a row of ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
+	if ! grep -q '^clock_report: no_such_row is not a row of ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
 	  echo "clock-report-bad: no failure names the missing row"; exit 1; fi; \
 	echo "clock-report-bad: the check failed on a listing without its pending row as it must"
 	@$(clock_bad_report) --corners slow typical --max-pin-slew 1 --listed clock_bad_offset slow --pending tests/cases/clock_bad/pending \
@@ -184,6 +184,15 @@ clock-report-bad: $(views)
 	  grep -q '^FAIL slow ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
 	  echo "clock-report-bad: the listing reached beyond its corner or missed it"; exit 1; fi; \
 	echo "clock-report-bad: the check listed the offset at ss and failed it at tt as it must"
+	@$(clock_bad_report) --corners slow typical --max-pin-slew 1 --max-macro-offset 100 --max-skew 0.0001 \
+	  --listed-skew clock_bad_skew slow --pending tests/cases/clock_bad/pending \
+	  --out $(LAYOUT_DIR)/clock_report_bad_listed | tee $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ]; then echo "clock-report-bad: expected exit 1 for a skew outside the listed corner, got $$status"; exit 1; fi; \
+	if ! grep -q '^LISTED slow clk: register skew ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt || \
+	  ! grep -q '^FAIL typical clk: register skew ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt || \
+	  grep -q '^FAIL slow ' $(LAYOUT_DIR)/clock_report_bad_listed/report.txt; then \
+	  echo "clock-report-bad: the skew listing reached beyond its corner or missed it"; exit 1; fi; \
+	echo "clock-report-bad: the check listed the skew at ss and failed it at tt as it must"
 
 # Write the views for chip integration, one corner a session, and check them
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff

@@ -218,7 +218,8 @@ def judge_clock(args, corner, clock, rows, failures, offsets):
     print(f"{label}")
     print(f"  {'registers':<22} {len(times):>6}   min {min(times):.3f}   mean {mean:.3f}   max {max(times):.3f}   skew {skew:.3f}")
     if args.max_skew is not None and skew > args.max_skew:
-        failures.append((MISSED, f"{label}: register skew {skew:.3f} ns is over the {args.max_skew:.3f} ns bound"))
+        failures.append((MISSED, f"{label}: register skew {skew:.3f} ns is over the {args.max_skew:.3f} ns bound",
+                         "register skew", label))
 
     # Take the slews of the clock's own pins, once for each pin
     pins = {row["pin"]: row for row in registers + macros}
@@ -291,6 +292,8 @@ def main():
                         help="routed DEF of the database, extracted by OpenROAD, sign-off's extractor, instead of the timing tool")
     parser.add_argument("--listed", nargs=2, metavar=("KEY", "CORNER"),
                         help="pending row that lists the clk SRAM pin offsets over the bound at CORNER as an open miss")
+    parser.add_argument("--listed-skew", nargs=2, action="append", default=[], metavar=("KEY", "CORNER"),
+                        help="pending row that lists the clk register skew over the bound at CORNER as an open miss")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--top")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/fse_func.sdc"))
@@ -324,19 +327,20 @@ def main():
     if args.kit_dir:
         print(f"clock_report: cells and extraction rules of {args.kit_dir}", flush=True)
 
-    # Read the pending row that lists SRAM pin offsets as an open miss, where one is named
-    listed_key = listed_corner = listed_reason = None
-    if args.listed:
-        listed_key, listed_corner = args.listed
-        if listed_corner not in CORNERS:
-            parser.error(f"--listed names no corner of {', '.join(CORNERS)}: {listed_corner}")
-        if not args.pending.exists():
-            print(f"clock_report: missing {args.pending}")
-            return UNMEASURED
-        listed_reason = read_pending(args.pending).get(listed_key)
-        if listed_reason is None:
-            print(f"clock_report: --listed {listed_key} is not a row of {args.pending}")
-            return UNMEASURED
+    # Read the pending rows that list SRAM pin offsets or the register skew as open misses, where they are named
+    listings = {}
+    for kind, named in (("SRAM pin", [args.listed] if args.listed else []), ("register skew", args.listed_skew)):
+        for key, corner in named:
+            if corner not in CORNERS:
+                parser.error(f"a listing names no corner of {', '.join(CORNERS)}: {corner}")
+            if not args.pending.exists():
+                print(f"clock_report: missing {args.pending}")
+                return UNMEASURED
+            reason = read_pending(args.pending).get(key)
+            if reason is None:
+                print(f"clock_report: {key} is not a row of {args.pending}")
+                return UNMEASURED
+            listings[(kind, f"{corner} clk")] = (key, reason)
 
     # Time one corner per session, since corners in one session mix their clock latencies
     failures = []
@@ -355,12 +359,13 @@ def main():
     offsets_file.write_text("".join("\t".join(row) + "\n" for row in offsets))
     print(f"clock_report: offsets written to {offsets_file}, arrivals of every sink to {args.out}/CORNER.tsv")
 
-    # Show the SRAM pin offsets that a pending row lists as an open miss at its corner; every other failure fails
+    # Show the misses that a pending row lists as open at its corner; every other failure fails
     unlisted = []
     for failure in failures:
         code, text = failure[:2]
-        if listed_reason is not None and failure[2:] == ("SRAM pin", f"{listed_corner} clk"):
-            print(f"LISTED {text} (pending {listed_key}: {listed_reason})")
+        if tuple(failure[2:]) in listings:
+            key, reason = listings[tuple(failure[2:])]
+            print(f"LISTED {text} (pending {key}: {reason})")
         else:
             unlisted.append((code, text))
     for code, text in unlisted:
@@ -369,7 +374,7 @@ def main():
         print(f"clock_report: {len(unlisted)} failures")
         return max(code for code, text in unlisted)
     if len(unlisted) < len(failures):
-        print(f"clock_report: every bound met at {', '.join(args.corners)} but the listed SRAM pin offsets")
+        print(f"clock_report: every bound met at {', '.join(args.corners)} but the listed misses")
         return 0
     print(f"clock_report: every bound met at {', '.join(args.corners)}")
     return 0

@@ -1,4 +1,4 @@
-// Flops on clk and one SRAM clocked late through a chain of small buffers
+// Flops on clk, one of them a buffer late, and one SRAM clocked late through a chain of small buffers
 
 module clock_bad (clk, din, dout);
   input clk;
@@ -13,7 +13,7 @@ module clock_bad (clk, din, dout);
   sky130_fd_sc_hd__dfxtp_1 first (.CLK(clk), .D(din), .Q(stage[0]));
   sky130_fd_sc_hd__dfxtp_1 middle (.CLK(clk), .D(stage[0]), .Q(stage[1]));
   sky130_fd_sc_hd__dfxtp_1 last (.CLK(clk), .D(stage[1]), .Q(dout));
-  sky130_fd_sc_hd__dfxtp_1 capture (.CLK(clk), .D(sram_data[0]), .Q(stage[2]));
+  sky130_fd_sc_hd__dfxtp_1 capture (.CLK(sram_clock[1]), .D(sram_data[0]), .Q(stage[2]));
 
   // Delay the SRAM clock through eight buffers
   assign sram_clock[0] = clk;
