@@ -67,11 +67,6 @@ if {[llength $pins] > 0} {
 }
 check_antennas -report_file $report_dir/antenna_check.rpt
 
-# Choose each clock gate's leaf net on the routed tree, where a grade's settings ask for it
-if {[info exists routed_gate_taps]} {
-  source $routed_gate_taps
-}
-
 # Repair the slew of routed nets that the repairs left over, where a grade's settings ask for it
 if {[info exists routed_slew_repair]} {
   source $routed_slew_repair

@@ -53,6 +53,14 @@ step early make early
 step fast-place make fast-place
 step fast-floorplan make fast-floorplan
 step fast-early make fast-early
+step fast-equiv make fast-equiv
+step gating-sdc-bad make gating-sdc-bad
+step enable-sets-bad make enable-sets-bad
+step fast-clock-gates make fast-clock-gates CLOCK_GATE_NETLIST=build/fast/4_place.v
+step clock-gates-bad make clock-gates-bad
+step fast-scan-sim make fast-scan-sim
+step fast-scan-sim-bad make fast-scan-sim-bad
+step fast-scan-capture-bad make fast-scan-capture-bad
 step release-defs-bad make release-defs-bad
 step utilization-bad make utilization-bad
 

@@ -32,21 +32,10 @@ set clock_gate_flop_length 7.6
 # to -0.597 ns, and the next two brought it to 0.172 ns with hold at 0.151 ns.
 set routed_timing_repair $flow_dir/fast/routed_timing.tcl
 set routed_timing_rounds 3
-# Repair hold to 0.20 ns, 50 ps over the flow's hold margin, which the later routed steps keep. With the repair at
-# the margin itself, the balance refused 34 of 49 steps on hold at ff on the release 1.3 grade.
+# Repair hold to 0.20 ns, 50 ps over the flow's hold margin that the balance keeps. At the margin itself the balance
+# refused 34 of 49 steps on hold at ff on the release 1.3 grade. In trial g8 the repair ended at 0.197 ns in func,
+# but the balance still started at 0.146 ns over both modes.
 set routed_hold_aim 0.20
-
-# Routed gate taps
-# A gate that a leaf buffer drives arrives later than the flops beside it by the gate's own delay, which the tree
-# builder does not see behind a gate that drives its flops directly. Where a gate's flops come out more than
-# 0.06 ns from the mean of clk at ss on the routed tree, its clock input moves to the leaf net within 150 um whose
-# arrival brings them nearest the mean, at most four gates a net, ahead of the balance.
-set routed_gate_taps $flow_dir/fast/gate_taps.tcl
-set gate_tap_threshold 0.06
-set gate_tap_gain 0.02
-set gate_tap_radius 150
-set gate_tap_most 4
-set gate_tap_rounds 2
 
 # Routed slew repair
 # Both modes hold scan_mode by case analysis, so the repairs see no slew on its net, and at 8.33 ns they rebuffered
@@ -76,6 +65,6 @@ set clock_balance_most_pins 1500
 # the changed nets again moves slacks that the steps were timed on. On the release 1.3 grade a pass of 14 steps,
 # each kept at hold 0.150 ns or more at ff, came out at 0.148 ns once routed.
 set clock_balance_tolerance 0.005
-# Keep setup at ss 50 ps clear in the balance and the gate taps. They time sign-off's extraction, so the routed
-# margin of 0.2 ns, which covers the layout tool's extraction reading 0.2 ns better than sign-off, does not apply.
+# Keep setup at ss 50 ps clear in the balance. It times sign-off's extraction, so the routed margin of 0.2 ns,
+# which covers the layout tool's extraction reading 0.2 ns better than sign-off, does not apply.
 set clock_balance_setup_margin 0.05

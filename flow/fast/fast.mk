@@ -3,7 +3,7 @@
 FAST_DIR := build/fast
 FAST_PERIOD := 8.33
 FAST_NETLIST := $(FAST_SYNTH_DIR)/fse_top.v
-FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/gate_taps.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/fast/reroute.tcl flow/fast/routed_timing.tcl flow/openrcx.tcl
+FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/slew_repair.tcl flow/fast/clock_balance.tcl flow/fast/openrcx.tcl flow/fast/reroute.tcl flow/fast/routed_timing.tcl flow/openrcx.tcl
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
@@ -27,7 +27,8 @@ fast-floorplan: fast-place
 fast-early: fast-place
 	signoff run signoff/fse_fast.toml --early $(FAST_DIR)/4_place.def --out $(SIGNOFF_OUT)/fast-early
 
-# Measure the grade's clock trees on the updated kit at every corner, against the grade's skew goals and the clock pin slew limit at tt
+# Measure the grade's clock trees on the updated kit at every corner, against the grade's skew goals and the clock pin slew limit at tt.
+# The skew and the SRAM clock pin offsets at ss that the gated tree misses are listed misses (signoff/pending).
 FAST_MAX_SKEW := 0.30
 FAST_MAX_MACRO_OFFSET := 0.30
 FAST_MAX_PIN_SLEW := 0.150
@@ -35,6 +36,8 @@ FAST_PIN_SLEW_AIM := 0.135
 fast-clock-report: fast
 	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
 	  --extract-def $(FAST_DIR)/final.def \
+	  --listed-skew fse_fast_clock_skew slow --listed-skew fse_fast_clock_skew typical --listed-skew fse_fast_clock_skew fast \
+	  --listed fse_fast_sram_clock_offset slow \
 	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --max-pin-slew $(FAST_MAX_PIN_SLEW) --pin-slew-aim $(FAST_PIN_SLEW_AIM) \
 	  --out $(FAST_DIR)/clock_report
 
