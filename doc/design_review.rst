@@ -7,7 +7,8 @@ that they showed with a failing case. The plan was then changed as the fix
 column says, and the last column names the testbench run (``+test=NAME`` of
 ``fse_tb``) or the layout run that covers the row. A second reading of the plan
 later gave rows S1 to S4, a review of the plan for the 120 MHz grade gave
-rows G1 to G5, and a review of the grade's power recovery gave rows P1 to P5.
+rows G1 to G5, a review of the grade's power recovery gave rows P1 to P5, and
+a review of the grade's clock gating gave rows C1 to C5.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +260,70 @@ rows G1 to G5, and a review of the grade's power recovery gave rows P1 to P5.
        slack, the port paths, the cells outside the units), and no guide's
        region takes the output register strip or the control.
      - the placement record of each guide trial in ``runs/fast-power.rst``
+   * - C1
+     - The grade's synthesis keeps every register for the proofs, and a
+       kept register keeps its enable's multiplexer, so turning gating on
+       alone gives no gate. Freeing the registers lets some be dropped or
+       joined, which sign-off's ``rtl`` check may not follow, and the
+       synthesis script is an input of the baseline's and the ECO's
+       netlists.
+     - serious
+     - The gating settings stand in a file that only the grade's synthesis
+       reads. Registers are kept by name without keeping every one, the
+       register record lists what went, and a module that ``rtl`` cannot
+       follow would be listed as retimed with the proof as its reason.
+     - the gated synthesis log (``tools/logs/fast-synth.log``),
+       ``make fast-equiv`` with the hints, sign-off's ``equiv`` and
+       ``rtl`` on the grade, ``make release-defs``
+   * - C2
+     - Unless a cell is named the synthesis picks ``dlclkp``, which has no
+       test input, and a named ``sdlclkp`` gets its test input tied. Flops
+       behind a closed gate then do not shift, which only the project's own
+       scan flush would show.
+     - serious
+     - ``sdlclkp_4`` is named, and the scan stage joins every inferred
+       gate's test input to the ``scan_en`` tree before the tree is built.
+       A netlist check fails on a tied, open, inverted or other test input.
+     - ``make fast-clock-gates`` and ``make clock-gates-bad``; the scan
+       flush with every functional enable held low (``make fast-scan-sim``
+       and ``make fast-scan-sim-bad``)
+   * - C3
+     - With the test input on ``scan_mode``, the layout proof (which holds
+       only ``scan_en`` at 0) fails on the gated registers, and in capture
+       every inferred gate stays open, so no pattern tests the enable
+       logic.
+     - serious
+     - The inferred gates' test input is ``scan_en``, the unit gates keep
+       ``scan_mode``, and the specification's modes section says so.
+     - ``make fast-equiv-layout``; the capture run with every enable low
+       (``make fast-scan-capture`` and ``make fast-scan-capture-bad``)
+   * - C4
+     - A gate cannot take a leaf buffer's place at the sizes planned:
+       ``sdlclkp_4`` reaches the 150 ps slew at tt near 47 fF, gated leaves
+       arrive late against a skew of 0.290 ns, and each gate costs about one
+       flop clock pin an edge, so many small gates spend much of the gross
+       saving.
+     - serious
+     - Sets are bounded in bits per gate, and the layout copies a gate for
+       each part of its flops within a span. The saving is reckoned net of
+       the gates for each set on the workload, and the sets that do not pay
+       are left ungated. A trial through the tree with a power run shows the
+       net saving before routing is judged.
+     - ``runs/fast-gating-sets.rst``; the trials and breakdowns with gates
+       as their own part in ``runs/fast-gating.rst``; the grade's clock
+       report (slew at tt, skew at ss)
+   * - C5
+     - The routed balance times neither hold nor the gating checks, and the
+       route stage's repairs time the layout tool's extraction. Sizing a
+       gate moves its own enable's check and its flops' hold.
+     - serious
+     - Every routed step times OpenROAD's extraction. The balance sizes
+       gates only within the kit's gate sizes, times setup, the gating
+       checks and hold at ff with every step and routed pass, and takes
+       back a pass that leaves any under the margins.
+     - the balance's log per pass; trial c1 on release 1.3's netlist in
+       ``runs/fast-gating.rst``; sign-off's ``slack`` with the five worst
+       gating checks in the release record
 
 Minor points taken into the plan: the runner-up code is the best code without
 its lowest bit, so a demoted best keeps its order; each stripe has a

@@ -375,8 +375,12 @@ shift    40 ns    40 ns     timed input    1
 
 In ``shift`` only ``scan_mode`` is held by case analysis, and ``scan_en``
 stays a timed input with the 18 ns budget. In ``scan_mode`` the reset
-synchronizers are bypassed and every clock gate is enabled through its test
-input. Eight scan chains run on ``clk`` and one on ``ring_clk``, each under
+synchronizers are bypassed and the five unit clock gates of the RTL are
+enabled through their test input. The 120 MHz grade's netlist adds clock
+gates that synthesis infers from shared enables, and their test input is
+``scan_en``: they open on every edge while the chains shift, and in capture
+and in ``func`` they follow their enables, so that the enable logic stays
+under test. Eight scan chains run on ``clk`` and one on ``ring_clk``, each under
 2,000 flops, stitched by location after placement.
 
 The two clocks are asynchronous. Commands and status cross between them
@@ -454,7 +458,7 @@ The rows differ from the plan because the placer shortens the pipeline's
 wires, not because a guide was missing. Guiding every unit to its planned
 rows cost the grade 4.8 ns of setup at placement and overflowed global
 routing (trial f3 of ``runs/fast-guides.rst``), and a guide for the focus
-unit's 5 x 5 sum alone cost 0.66 ns (trial g1 of ``runs/fast-power.rst``). The resampler fills the north end beside src0 and src1,
+unit's 5 x 5 sum alone cost 0.66 ns (trial cg1 of ``runs/fast-power.rst``). The resampler fills the north end beside src0 and src1,
 and the smoothing filter the south end and rows 6 and 7. The focus unit sits
 in the central channel of rows 1 to 3, by luma0 to luma2 but about 800 um
 north of the energy macros, whose read strips alone stand in rows 4 and 5.
@@ -599,9 +603,11 @@ item                   120 MHz grade
 =====================  ====================================================
 netlist                the grade's own netlist (``make fast-synth``): the
                        frozen RTL synthesized without the banned cells at the
-                       baseline's synthesis aim, with every enable register
-                       mapped to a plain flop behind a multiplexer, 61,975
-                       cells, proved equal to the RTL (``make fast-equiv``)
+                       baseline's synthesis aim, with the shared enables that
+                       pay on the workload turned into clock gates and the
+                       other enable registers mapped to plain flops behind
+                       multiplexers, 58,462 cells, proved equal to the RTL
+                       (``make fast-equiv``)
 kit                    the updated kit of ``make kit`` at ss, tt and ff
 constraints            the same files by mode, with ``FSE_CLK_PERIOD`` set to
                        8.33, which sets the ``clk`` period in ``func`` and the
@@ -790,3 +796,66 @@ the repairs, so the goal is not met. It stands in the pending list with the
 grade's figure and its cause, and the grade keeps the layout with the lowest
 power that signs off.
 
+Clock gating
+~~~~~~~~~~~~
+
+The grade's synthesis turns a shared enable into a clock gate of the kit,
+``sky130_fd_sc_hd__sdlclkp_4``, in place of the multiplexer in front of each
+of its flops. A gate then draws its own clock pin on every edge, and its
+flops' clock pins and the net below it only on the edges on which it opens.
+Only the grade's synthesis reads the gating settings
+(``tools/fast_gating.tcl``), so the baseline's and the ECO's netlists stay
+as released.
+
+=====================  ====================================================
+item                   gating of the grade
+=====================  ====================================================
+sets                   308 gates for 2,832 bits in nine units; 162
+                       registers (3,690 bits) whose sets load on most of
+                       the edges that reach them keep their multiplexers
+                       (``tools/fast_gating_except.tcl``, written by
+                       ``make fast-gating-sets``), as do 180 bits whose
+                       enable is late or untimed and 231 bits in sets too
+                       small to gate
+bits per gate          at most 10 in synthesis; the layout copies a gate for
+                       each part of its flops whose span, with 7.6 um a
+                       flop, is over 143 um, which holds the clock pin slew
+                       at tt under 150 ps (574 gates and copies)
+registers              kept by name, so that enables can become gates; 690
+                       bits that equal another are joined and 334 unread or
+                       constant bits removed, which the register record lists
+test input             ``scan_en``, joined to its buffer tree at the scan
+                       stage before the tree is built; the RTL's five unit
+                       gates keep ``scan_mode``
+proof                  ``make fast-equiv`` and ``make fast-equiv-layout``
+                       compare each gate as the enable of its flops, with
+                       ``scan_en`` held at 0; sign-off's ``rtl`` and
+                       ``equiv`` checks follow the netlist without a
+                       retimed module
+timing of the enables  the clock-gating check at each gate's enable, against
+                       its clock, which arrives a gate's delay ahead of its
+                       flops'; setup at ss and hold at ff as for the flops
+=====================  ====================================================
+
+The synthesis keeps the multiplexer of every enable on a path that an
+exception covers, and it reads the reset bounds and the crossing bounds from
+all registers of each clock as covering every enable, so the grade's
+synthesis reads a copy of the functional constraints without them
+(``scripts/gating_sdc.py``), with the two clocks kept apart as asynchronous.
+Layout and sign-off read the constraints in full.
+
+Each gate stands among its flops and drives them directly: the tree builder
+builds the tree above the gates and leaves their nets alone, because below a
+gate it adds a buffer and then pads every other branch to match
+(``runs/fast-gating.rst``). The routed balance sizes gates only within
+``sdlclkp_1``, ``_2`` and ``_4``, and with every step it times setup at ss,
+the gating checks and hold at ff on OpenROAD's extraction, and takes back a
+routed pass that leaves any of them under the flow's margins. The route
+stage's own setup and hold repair times the same extraction.
+
+The skew goal of 0.30 ns at ss is not met with the gates: the tree builder
+reaches each gate through a leaf buffer as it reaches a flop, so the gate's
+delay comes on top, and the balance, held to the timing margins, narrows the
+spread little. The skew and the focus unit's SRAM clock pin offset at ss are
+listed misses of the clock report (``signoff/pending``), and sign-off's setup
+and hold pass on the same extraction.

@@ -160,7 +160,22 @@ ECO cells                no banned cell left in the ECO layout                  
 ECO clock report         the clock report's bounds on the ECO layout, with      ``make eco-clock-report``
                          the updated kit's views and extraction rules
 grade clock report       ``clk`` skew at most 0.30 ns and SRAM clock pins       ``make fast-clock-report``
-                         within 0.30 ns of the mean, on the updated kit
+                         within 0.30 ns of the mean, on the updated kit; the    (``clock-report-bad``, also
+                         gated tree's skew at every corner and SRAM pins at     on a listed skew)
+                         ss shown as listed misses (``signoff/pending``)
+grade clock gates        every inferred gate's test input traced through        ``make fast-clock-gates``,
+                         buffers or inverter pairs to ``scan_en``, every unit   ``clock-gates-bad``
+                         gate's to ``scan_mode``
+grade scan flush         every chain of the gated layout shifted at its exact   ``make fast-scan-sim``,
+                         length with every gate's functional enable held low    ``fast-scan-sim-bad``
+grade capture            one capture edge with ``scan_en`` low and every        ``make fast-scan-capture``,
+                         enable held low: every flop behind an inferred gate    ``fast-scan-capture-bad``
+                         keeps its shifted bit, and free flops capture
+grade enable sets        the activity of every inferred gate on the workload    ``make fast-gating-sets``,
+                         and each set's net saving, failing on an unread or     ``enable-sets-bad``
+                         missing count
+grade synthesis          the copy of the constraints leaves out exactly the     ``make fast-synth``,
+constraints              six reset and crossing bounds                          ``gating-sdc-bad``
 grade utilization        cell area over the placeable core after each stage,    ``make fast-utilization``,
                          at most 66% at the end                                 ``utilization-bad``
 grade cells              no banned cell in the grade's layout                   ``make fast-cells``
@@ -169,3 +184,15 @@ release 1.0 layouts      the rebuilt baseline's and ECO's final DEFs equal      
                          release 1.0's sums                                     ``release-defs-bad``
 =======================  =====================================================  ===========================
 
+The grade's gated netlist is proved equal to the RTL with the synthesis's
+hints and each clock gate compared as the enable of its flops
+(``make fast-equiv``), and so is its layout netlist with ``scan_en`` held at
+0 (``make fast-equiv-layout``). Without the hints the layout proof ended
+undecided after 944 s (``tools/logs/fast-synth.log``). The capture run shows
+an open gate only where its flops' data differ from the bits shifted in:
+with every inferred gate's test input moved to ``scan_mode`` it caught 689
+of the 722 gates of the netlist with every set gated, and missed 32 of the
+33 gates of ``u_ring``, whose registers hold their own value while the inputs
+idle. The scan flush and the capture hold the gates' enables low by setting
+the cell model's internal enable net, so they rest on that net's name in the
+kit's functional models.

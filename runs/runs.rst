@@ -130,7 +130,11 @@ database; b3 to b6 and b8 ran uncommitted states of the balance on top of the
 commit named, which ``runs/fast-power.rst`` describes. g1 stopped after placement, and its slacks are placed ones. p4's
 skew is that of the same scripts rebuilt at 8 threads, and the designed
 tree's scripts (d1 to d4) stayed in their worktrees, since the tree was not
-taken.
+taken. cg1 to cg9 are the clock gating trials (``runs/fast-gating.rst``),
+built from worktrees of the commit named with the change that the record
+gives, at 8 threads; their skews are on OpenROAD's extraction and their
+slacks sign-off's. cg1 to cg4 were judged and stopped at the tree stage, and
+c1 is the routed steps of cg8 on release 1.3's netlist at 4 threads.
 
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 run     commit   reached  WNS (ns)  hold (ns)  change           skew      slew      power
@@ -168,5 +172,33 @@ b9      29f29fc  final    +0.254    +0.036     b8 and delay     0.290     138   
                                                ladder
 rel1.3  58d9f99  final    +0.254    +0.036     release 1.3      0.290     138       170.60
 v1      1721b3e  final    +0.219    +0.121     power test       --        --        175.44
+cg1     4fb6455  cts      --        --         every set        --        --        --
+                                               gated, stock
+                                               tree; stopped
+cg2     4fb6455  cts      --        --         trees on trunks  --        --        --
+                                               and unit gates;
+                                               stopped
+cg3     4fb6455  cts      --        --         gates' nets      --        --        --
+                                               held; stopped
+cg4     4fb6455  cts      --        --         cg3, gates by    --        --        --
+                                               their flops;
+                                               stopped
+cg5     e9dc75c  final    --        --         gate copies      0.395     220       162.67
+                                               within 150 um
+cg6     521ed02  final    +0.291    +0.128     paying sets,     0.522     147       161.72
+                                               span and flop
+                                               bound
+cg7     521ed02  antenna  --        --         cg6, late gates  --        --        --
+                                               moved up;
+                                               stopped
+cg8     58b58ff  final    +0.124    +0.151     routed repair    0.686     149       161.79
+                                               and balance on
+                                               OpenROAD's
+                                               extraction
+cg9     58b58ff  final    --        --         cg8, gate taps   --        --        --
+                                               before repair
+c1      9def88d  final    +0.150    +0.148     release 1.3      0.504     --        --
+                                               netlist, routed
+                                               steps of cg8
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 

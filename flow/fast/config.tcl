@@ -18,7 +18,7 @@ set die_height 3593.121
 # Set each inferred gate among its flops to drive them directly, so that its net switches only when it
 # opens. The tree builder would put a buffer below each gate and pad every other branch to match. A gate
 # whose flops lie too far apart is copied, one copy for each part of them. A part's span, with 7.6 um for each
-# flop, is at most 143 um. The routed slews of trial g5 at tt fit 32 ps, 4.4 ps a flop and 0.58 ps a micron of
+# flop, is at most 143 um. The routed slews of trial cg5 at tt fit 32 ps, 4.4 ps a flop and 0.58 ps a micron of
 # span, which puts such a part at 0.115 ns, 20 ps under the aim of 0.135 ns.
 set cts_gate_placement $flow_dir/fast/clock_gates.tcl
 set clock_gate_span 143
@@ -33,7 +33,7 @@ set clock_gate_flop_length 7.6
 set routed_timing_repair $flow_dir/fast/routed_timing.tcl
 set routed_timing_rounds 3
 # Repair hold to 0.20 ns, 50 ps over the flow's hold margin that the balance keeps. At the margin itself the balance
-# refused 34 of 49 steps on hold at ff on the release 1.3 grade. In trial g8 the repair ended at 0.197 ns in func,
+# refused 34 of 49 steps on hold at ff on the release 1.3 grade. In trial cg8 the repair ended at 0.197 ns in func,
 # but the balance still started at 0.146 ns over both modes.
 set routed_hold_aim 0.20
 
