@@ -792,9 +792,8 @@ each edge costs their clock pin 49.6 fJ, against 39.8 fJ for a plain scan
 flop. The multiplexers replace the flop's 0.85 ns enable setup in the data
 path, and the netlist is proved equal to the RTL. The other levers leave the
 register and SRAM power alone and reach at most a few mW of the clock tree and
-the repairs, so the goal is not met. It stands in the pending list with the
-grade's figure and its cause, and the grade keeps the layout with the lowest
-power that signs off.
+the repairs. Clock gating of the shared enables, below, acts on the registers
+and on the leaf nets below the gates, and takes the grade under the goal.
 
 Clock gating
 ~~~~~~~~~~~~
