@@ -728,9 +728,11 @@ repaired there, and a repair net whose antenna diode came after the route
 stage's repair reached 0.764 ns at sign-off.
 
 The utilization (cell area over the placeable core) is recorded after every
-stage by ``scripts/utilization.py``. The grade starts at 54.9%, as the
-110 MHz builds do, and must end at no more than 66%, since 68% is the last
-figure that routed clean on met1 to met4 on this kit.
+stage by ``scripts/utilization.py``. The grade's gated netlist starts at
+51.7% in the outline that was sized for the 110 MHz netlist at 55%, and must
+end at no more than 66%, since 68% is the last figure that routed clean on
+met1 to met4 on this kit. The floorplan check holds the grade's start to at
+most 58% only, since its outline is frozen.
 
 Power recovery
 ~~~~~~~~~~~~~~

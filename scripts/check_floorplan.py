@@ -28,6 +28,7 @@ def read_settings():
     script = f"source {ROOT}/flow/config.tcl\n"
     for name in SETTINGS:
         script += f"puts [list {name} ${{{name}}}]\n"
+    script += "puts [list outline_frozen [expr {[info exists outline_frozen] ? $outline_frozen : 0}]]\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"check: cannot read the flow settings: {result.stderr.strip()}")
@@ -178,9 +179,14 @@ def main():
     core = core_box(start)
     free = placeable(core, macros, halo)
     utilization = cell_area(start, sizes, sram) / free if free > 0 else 1.0
+    # A build on a frozen outline may start below the target, since its core was sized for another netlist
     target = float(settings["target_utilization"])
-    check("starting utilization", abs(utilization - target) <= 0.03,
-          f"{100 * utilization:.1f}% of {free / 1e6:.3f} mm2, target {100 * target:.0f}% +-3 points")
+    if settings["outline_frozen"] == "1":
+        check("starting utilization", utilization <= target + 0.03,
+              f"{100 * utilization:.1f}% of {free / 1e6:.3f} mm2, frozen outline, at most {100 * target + 3:.0f}%")
+    else:
+        check("starting utilization", abs(utilization - target) <= 0.03,
+              f"{100 * utilization:.1f}% of {free / 1e6:.3f} mm2, target {100 * target:.0f}% +-3 points")
     scan_free = [name for name, entry in start["components"].items()
                  if re.search(r"__(df|edf)[a-z]+_\d", entry[0])]
     check("scan swap", len(scan_free) == 0, f"{len(scan_free)} flops without scan")

@@ -9,7 +9,9 @@ set rc_rules(slow) $kit_dir/rules.openrcx.sky130A.max.calibre
 set rc_rules(fast) $kit_dir/rules.openrcx.sky130A.min.calibre
 
 # Outline
-# Keep the die of the 110 MHz grade, since the grade drops into its place in the top level.
+# Keep the die of the 110 MHz grade, since the grade drops into its place in the top level. The core was sized for
+# the 110 MHz netlist at 55%, so the grade's smaller gated netlist starts below that.
+set outline_frozen 1
 # A little over the edge, so that the core's snapping to whole sites and rows keeps it.
 set die_width 1197.841
 set die_height 3593.121
