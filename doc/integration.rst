@@ -205,8 +205,11 @@ each cycle of a command transfer.
 
 For functional operation tie ``scan_mode`` and ``scan_en`` low. For the
 shift mode drive ``scan_mode`` high, which bypasses both reset
-synchronizers and enables every clock gate, and time ``scan_en`` as an input
-with 18 ns at 40 ns, as every other port in that mode. There are nine
+synchronizers and enables the five unit clock gates, and time ``scan_en`` as
+an input with 18 ns at 40 ns, as every other port in that mode. In the
+120 MHz grade ``scan_en`` also opens the clock gates that synthesis inferred,
+so hold it high for every shift edge; with ``scan_en`` low in capture those
+gates follow their enables, as in functional operation. There are nine
 chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Chains 0 to 7 run on ``clk``
 and chain 8 on ``ring_clk``, and each ``scan_out`` is gated by ``scan_mode``,
 so it reads 0 in functional operation.
