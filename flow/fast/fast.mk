@@ -90,3 +90,17 @@ clock-gates-bad:
 	  echo "clock-gates-bad: $$netlist.v failed as expected, $$(tail -n 1 $$log | cut -d ' ' -f 2-)"; \
 	done
 	@echo "clock-gates-bad: the check passed the good netlist and failed on each fault as it must"
+
+# Report the five worst clock-gating checks of the grade's signed-off layout, setup at ss and hold at ff, on
+# sign-off's own database and parasitics, since sign-off's timing reports group them with the flops' paths
+GATING_SIGNOFF ?= $(SIGNOFF_OUT)/fast
+.PHONY: fast-gating-checks
+fast-gating-checks:
+	@mkdir -p $(FAST_DIR)/reports
+	for check in ss_100C_1v60:setup ff_n40C_1v95:hold; do corner=$${check%%:*}; \
+	  GATING_CORNER=$$corner GATING_CHECK=$${check##*:} GATING_ODB=$(GATING_SIGNOFF)/layout/final.odb \
+	  GATING_SPEF=$(GATING_SIGNOFF)/parasitics/$$corner.spef GATING_SDC=constraints/fse_func.sdc FSE_CLK_PERIOD=$(FAST_PERIOD) \
+	  GATING_LIBS="$(ECO_KIT_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	  openroad -exit -no_splash -threads 4 -log $(FAST_DIR)/reports/gating_checks_$$corner.log scripts/gating_checks.tcl \
+	  > $(FAST_DIR)/reports/gating_checks_$$corner.txt || exit 1; done
+	grep -h -A9 'group clk' $(FAST_DIR)/reports/gating_checks_*.txt
