@@ -267,4 +267,6 @@ port activity (``set_power_test -input_vcd``) was not tried; the vectorless
 one (v1) drew 2.5 mW more. Clock gating inferred by synthesis would gate the
 enable flops, which load new data on 27% of the cycles against the 56% on
 which they are clocked, but the synthesis keeps every register for the
-register-by-register proofs, and under that it made no gate (``SEQ-011``).
+register-by-register proofs, and under that it made no gate. It was built
+after release 1.3, with registers kept by name and the synthesis's own copy
+of the constraints (``runs/fast-gating.rst``).
