@@ -112,6 +112,24 @@ the inferred gates, their copies and the RTL's five unit gates. (1) is the
 balance's own reading of the routed spread at ss; cg9 was not measured
 further. cg7 (below) was stopped in its balance.
 
+The same trials' gating checks, SRAM clock pin offsets and utilization:
+
+======  ===============  ===============  ==================  ===============
+trial   gating setup at  gated bits and   SRAM pins from the  utilization,
+        ss / hold at ff  gates            mean at ss (ns)     start / final
+        (ns)
+======  ===============  ===============  ==================  ===============
+cg5     --               6,689 in 1,138   -0.121 to +0.139    50.4% / 60.9%
+cg6     +0.394 / +0.400  2,832 in 574     -0.111 to +0.166    51.7% / 62.4%
+cg8     +0.408 / +0.400  2,832 in 574     -0.115 to +0.319    51.7% / 62.6%
+======  ===============  ===============  ==================  ===============
+
+cg6's gating checks come from ``make fast-gating-checks`` on its whole
+sign-off run, cg8's from the balance's last timing on OpenROAD's extraction.
+In cg6 and cg8 the five worst gating setup checks are the stream output's
+gates, whose enables come from ``m_pix_tready`` through its 3.6 ns input
+budget. Gates count the inferred gates and their copies.
+
 The breakdowns by part (``scripts/power_breakdown.py``), against release
 1.3:
 
