@@ -126,9 +126,8 @@ cg8     +0.408 / +0.400  2,832 in 574     -0.115 to +0.319    51.7% / 62.6%
 
 cg6's gating checks come from ``make fast-gating-checks`` on its whole
 sign-off run, cg8's from the balance's last timing on OpenROAD's extraction.
-In cg6 and cg8 the five worst gating setup checks are the stream output's
-gates, whose enables come from ``m_pix_tready`` through its 3.6 ns input
-budget. Gates count the inferred gates and their copies.
+In cg6 the five worst gating setup checks are the stream output's gates
+(``u_stream_out.clockgate$_2`` to ``$_7``). Gates count the inferred gates and their copies.
 
 The breakdowns by part (``scripts/power_breakdown.py``), against release
 1.3:
