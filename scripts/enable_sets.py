@@ -401,6 +401,8 @@ def main():
     parser.add_argument("--goal-mw", type=float, default=7.7)
     parser.add_argument("--table", required=True, help="TSV of the sets")
     parser.add_argument("--except-file", required=True, help="Tcl list of registers to leave ungated")
+    parser.add_argument("--ungated", nargs="*", default=[],
+                        help="registers left ungated whatever they save, such as output port registers")
     args = parser.parse_args()
 
     try:
@@ -505,6 +507,11 @@ def run(args):
         handle.write("set gating_except {\n")
         for name in names:
             handle.write(f"  {{{name}}}\n")
+        if args.ungated:
+            handle.write("  # Output port registers, whose clock a gate would delay past the port skew bound\n")
+        for name in args.ungated:
+            if name not in names:
+                handle.write(f"  {{{name}}}\n")
         handle.write("}\n")
     print(f"enable sets: {len(names)} names of {sum(len(sets[name]['bits']) for name in losing)} bits "
           f"in {args.except_file}")
