@@ -130,6 +130,9 @@ fast-scan-capture-bad: scan-gated-small
 GATING_NETLIST ?= build/fast-synth/fse_top.v
 GATING_SETS_DIR ?= build/gating-sets
 GATING_WORKLOAD := +test=workload +period_ns=8.33
+# Leave the stream outputs' data registers ungated, since a gate's delay took the release 1.4 run's m_pix_tdata
+# registers 0.511 ns after the clk mean at ss, over sign-off's 0.5 ns port skew bound
+GATING_PORT_REGISTERS := u_stream_out/m_pix_tdata u_stream_out/m_map_tdata
 gating_bench = $(GATING_SETS_DIR)/obj/fse_tb_gates
 # Verilator skips specify blocks by itself and refuses -nospecify
 gating_cells = $(filter-out -nospecify,$(sim_cells))
@@ -156,6 +159,7 @@ fast-gating-sets:
 	@grep -q '^BENCH PASS' $(GATING_SETS_DIR)/workload.log || { echo "fast-gating-sets: FAIL, the workload failed"; exit 1; }
 	bash -o pipefail -c '$(enable_sets_run) --netlist $(GATING_NETLIST) --counts $(GATING_SETS_DIR)/counts.tsv \
 	  --table $(GATING_SETS_DIR)/enable_sets.tsv --except-file $(GATING_SETS_DIR)/gating_except.tcl \
+	  --ungated $(GATING_PORT_REGISTERS) \
 	  | tee $(GATING_SETS_DIR)/enable_sets.log'
 
 # Show that the reckoning fails on an unreadable counts line and on a missing counts file
