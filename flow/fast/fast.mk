@@ -52,7 +52,7 @@ signoff-fast: fast
 # Record the grade's utilization after every stage, and hold the last to 66%
 FAST_MAX_UTILIZATION := 66
 fast-utilization: fast
-	LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_KIT_DIR=$(ECO_KIT_DIR) python3 scripts/utilization.py \
+	LAYOUT_DIR=$(FAST_DIR) LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_KIT_DIR=$(ECO_KIT_DIR) python3 scripts/utilization.py \
 	  $(addprefix $(FAST_DIR)/,3_pdn.def 4_place.def 5_cts.def 6_route.def 6_antenna.def final.def) --max $(FAST_MAX_UTILIZATION)
 
 # Hold the grade's layout to no cell that the updated kit bans, as eco-cells does the ECO's
