@@ -105,6 +105,8 @@ cg8     cg6 with the routed repair and the     161.79   132,964   579    0.686  
         (below)
 cg9     cg8 with gate taps (below) ahead of    --       --        579    0.742  --     --       --
         the routed repair                                                (1)
+cg10    cg8 with the stream outputs' data      161.44   132,678   564    0.727  0.401  0.132    +0.230 /
+        registers ungated (0784700)                                                             +0.200
 ======  =====================================  =======  ========  =====  =====  =====  =======  =======
 
 Setup and hold are sign-off's (``--only slack``), at ss and ff. Gates count
@@ -122,6 +124,7 @@ trial   gating setup at  gated bits and   SRAM pins from the  utilization,
 cg5     --               6,689 in 1,138   -0.121 to +0.139    50.4% / 60.9%
 cg6     +0.394 / +0.400  2,832 in 574     -0.111 to +0.166    51.7% / 62.4%
 cg8     +0.408 / +0.400  2,832 in 574     -0.115 to +0.319    51.7% / 62.6%
+cg10    +0.667 / +0.401  2,901 in 559     -0.097 to +0.381    51.7% / 61.6%
 ======  ===============  ===============  ==================  ===============
 
 cg6's gating checks come from ``make fast-gating-checks`` on its whole
@@ -227,6 +230,19 @@ therefore repairs hold to 0.20 ns at the route stage, 50 ps over the margin
 that the later steps keep, and the balance keeps setup 50 ps clear on
 sign-off's extraction, where the route stage's 0.2 ns margin covered the
 layout tool's extraction.
+
+Port skew
+---------
+
+The release 1.4 run judged cg8's layout, and sign-off's ``clocks`` check
+failed its port skew: the nine ``m_pix_tdata`` output registers behind
+``u_stream_out.clockgate$_8`` arrived 0.511 ns after the clock mean at ss,
+over 0.5 ns. cg10 leaves the stream outputs' data registers ungated
+(``make fast-gating-sets`` takes them as registers to leave ungated). Its
+synthesis made 314 gates for 2,901 bits, its worst port register stands at
++0.261 ns, and its whole sign-off with the release bars passed
+(``runs/release-1.4.rst``). Its balance took its one pass back on hold, so
+its skew comes from the tree builder and the routed repair alone.
 
 What was not run
 ----------------

@@ -130,7 +130,7 @@ database; b3 to b6 and b8 ran uncommitted states of the balance on top of the
 commit named, which ``runs/fast-power.rst`` describes. g1 stopped after placement, and its slacks are placed ones. p4's
 skew is that of the same scripts rebuilt at 8 threads, and the designed
 tree's scripts (d1 to d4) stayed in their worktrees, since the tree was not
-taken. cg1 to cg9 are the clock gating trials (``runs/fast-gating.rst``),
+taken. cg1 to cg10 are the clock gating trials (``runs/fast-gating.rst``),
 built from worktrees of the commit named with the change that the record
 gives, at 8 threads; their skews are on OpenROAD's extraction and their
 slacks sign-off's. cg1 to cg4 were judged and stopped at the tree stage, and
@@ -197,6 +197,11 @@ cg8     58b58ff  final    +0.124    +0.151     routed repair    0.686     149   
                                                extraction
 cg9     58b58ff  final    --        --         cg8, gate taps   --        --        --
                                                before repair
+cg10    0784700  final    +0.230    +0.200     cg8, output      0.727     132       161.44
+                                               data registers
+                                               ungated
+rel1.4  2a1bb88  final    +0.124    +0.151     release 1.4      0.686     149       161.79
+                                               run (cg8)
 c1      9def88d  final    +0.150    +0.148     release 1.3      0.504     --        --
                                                netlist, routed
                                                steps of cg8
