@@ -108,7 +108,8 @@ allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
 The builds' power on the simulated workload at tt, from sign-off's power
-check on each build in the release 1.3 run, is below. Each SRAM counts its
+check on each build (the baseline and the ECO database in the release 1.4
+run, the grade at commit 0784700), is below. Each SRAM counts its
 typical-only Liberty power and a fixed 5 mW, so every figure is an estimate.
 The grade runs the workload in 821,846 ns against 894,720 ns at 9.09 ns, so
 compare the builds by energy as well as by power. ``make power-breakdown``
@@ -118,21 +119,23 @@ gives the full table.
 part, mW (nJ over the workload)   baseline       ECO database   120 MHz grade
 ================================  =============  =============  =============
 SRAMs, fixed allowance            70.00 (62630)  70.00 (62630)  70.00 (57529)
-SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23354)
-registers                         36.24 (32420)  36.35 (32520)  34.88 (28664)
-clock tree and gates              16.50 (14759)  16.96 (15178)  21.34 (17537)
-timing repair buffers             6.72 (6012)    7.14 (6391)    8.44 (6938)
-the units' logic                  4.61 (4127)    4.72 (4224)    5.73 (4711)
-slew and load repair buffers      0.80 (715)     0.85 (760)     1.39 (1142)
-other cells                       0.69 (615)     0.73 (654)     0.40 (332)
-total                             161.66         162.87         170.60
-                                  (144638)       (145721)       (140206)
+SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23356)
+registers                         36.24 (32420)  36.35 (32520)  27.54 (22631)
+clock tree and gates              16.50 (14759)  16.96 (15178)  20.43 (16788)
+timing repair buffers             6.72 (6012)    7.14 (6391)    7.79 (6405)
+the units' logic                  4.61 (4127)    4.72 (4224)    5.53 (4546)
+slew and load repair buffers      0.80 (715)     0.85 (760)     1.08 (885)
+other cells                       0.69 (615)     0.73 (654)     0.65 (536)
+total                             161.66         162.87         161.44
+                                  (144638)       (145721)       (132678)
 ================================  =============  =============  =============
 
-The grade draws 7.7 mW more than the ECO database, for which the top level's
-supply and power plan for this place was made, against a goal of none more.
-Plan its place for 170.6 mW, or for the ECO database's 162.9 mW only when
-the block runs at 110 MHz.
+The grade draws 1.43 mW less than the ECO database, for which the top
+level's supply and power plan for this place was made, so the plan holds for
+either build. Of its clock tree and gates, the 564 clock gates draw 1.21 mW;
+the flops behind them draw only on the edges on which their gates open, so
+the grade's power follows the workload's enables more than the 110 MHz
+builds' does.
 
 Clocks
 ------
@@ -155,11 +158,11 @@ baseline      ff      2.100 / 2.167 / 2.391      -0.063                       1.
 ECO database  ss      5.895 / 6.060 / 6.501      +0.211                       3.643 / 3.674 / 3.776
 ECO database  tt      3.256 / 3.375 / 3.634      +0.118                       2.054 / 2.070 / 2.124
 ECO database  ff      2.146 / 2.221 / 2.383      +0.076                       1.347 / 1.359 / 1.396
-120 MHz       ss      6.029 / 6.161 / 6.319      +0.156                       4.043 / 4.061 / 4.102
+120 MHz       ss      5.716 / 5.965 / 6.443      +0.261                       4.220 / 4.347 / 4.454
 grade
-120 MHz       tt      3.341 / 3.416 / 3.532      +0.092                       2.271 / 2.284 / 2.311
+120 MHz       tt      3.160 / 3.310 / 3.561      +0.168                       2.343 / 2.423 / 2.483
 grade
-120 MHz       ff      2.195 / 2.243 / 2.311      +0.068                       1.491 / 1.503 / 1.517
+120 MHz       ff      2.085 / 2.185 / 2.346      +0.106                       1.516 / 1.574 / 1.611
 grade
 ============  ======  =========================  ===========================  =========================
 
@@ -178,18 +181,20 @@ arrivals, pass), within -0.095 to +0.410 ns in the ECO database, and within
 -0.078 to +0.163 ns in the grade. Those figures rest on the SRAM's
 typical-only view, so they are estimates.
 
-The grade in the table is the layout of the release 1.3 run, on the updated
-kit. It passes every sign-off check but the power goal. Its mean ``clk``
-arrival is 0.101 ns (ss), 0.041 ns (tt) and 0.022 ns (ff) later than the
-ECO database's, and its mean ``ring_clk`` arrival 0.387, 0.214 and 0.144 ns
+The grade in the table is the layout of commit 0784700 (``runs/release-1.4.rst``),
+on the updated kit, with its shared enables as clock gates; the baseline's and
+the ECO database's rows come from the release 1.3 run, whose layouts the
+release 1.4 run rebuilt byte for byte. The grade's mean ``clk`` arrival is
+0.095 ns (ss), 0.065 ns (tt) and 0.036 ns (ff) earlier than the ECO
+database's, and its mean ``ring_clk`` arrival 0.673, 0.353 and 0.215 ns
 later, so if you balanced your streams to the ECO database you must take up
-those differences when you swap in the grade. Its ``clk`` skew is 0.290 ns
-at ss (goal 0.30 ns), 0.191 ns at tt and 0.117 ns at ff, and its largest
-clock pin slew at tt is 138 ps. The routed clock balance held back the
-earliest leaves, the control's and the input port's among them, by delay
-cells and smaller buffers, which took the worst hold slack at ff to
-+0.036 ns on register stages from the smoothing filter into the stream
-ports; time your hold paths into the block with the skew in mind.
+those differences when you swap in the grade. Its ``clk`` skew is 0.727 ns
+at ss, 0.401 ns at tt and 0.261 ns at ff, over the grade's 0.30 ns goal at ss
+and tt (a listed miss), because the flops behind its inferred clock gates
+arrive a gate's delay after the flops beside them; its port registers stay
+within 0.261 ns of the mean at ss, inside sign-off's 0.5 ns bound, and its
+largest clock pin slew at tt is 132 ps. Time your hold paths into the block
+with the skew in mind.
 
 Resets and scan
 ---------------

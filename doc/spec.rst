@@ -606,7 +606,7 @@ netlist                the grade's own netlist (``make fast-synth``): the
                        baseline's synthesis aim, with the shared enables that
                        pay on the workload turned into clock gates and the
                        other enable registers mapped to plain flops behind
-                       multiplexers, 58,462 cells, proved equal to the RTL
+                       multiplexers, 58,042 cells, proved equal to the RTL
                        (``make fast-equiv``)
 kit                    the updated kit of ``make kit`` at ss, tt and ff
 constraints            the same files by mode, with ``FSE_CLK_PERIOD`` set to
@@ -811,18 +811,19 @@ as released.
 =====================  ====================================================
 item                   gating of the grade
 =====================  ====================================================
-sets                   308 gates for 2,832 bits in nine units; 162
-                       registers (3,690 bits) whose sets load on most of
-                       the edges that reach them keep their multiplexers
+sets                   314 gates for 2,901 bits in nine units; 162
+                       registers whose sets load on most of the edges that
+                       reach them and the stream outputs' data registers
+                       keep their multiplexers
                        (``tools/fast_gating_except.tcl``, written by
                        ``make fast-gating-sets``), as do 180 bits whose
-                       enable is late or untimed and 231 bits in sets too
+                       enable is late or untimed and 66 bits in sets too
                        small to gate
 bits per gate          at most 10 in synthesis; the layout copies a gate for
                        each part of its flops whose span, with 7.6 um a
                        flop, is over 143 um, which holds the clock pin slew
-                       at tt under 150 ps (574 gates and copies)
-registers              kept by name, so that enables can become gates; 690
+                       at tt under 150 ps (559 gates and copies)
+registers              kept by name, so that enables can become gates; 688
                        bits that equal another are joined and 334 unread or
                        constant bits removed, which the register record lists
 test input             ``scan_en``, joined to its buffer tree at the scan
@@ -853,6 +854,10 @@ gate it adds a buffer and then pads every other branch to match
 the gating checks and hold at ff on OpenROAD's extraction, and takes back a
 routed pass that leaves any of them under the flow's margins. The route
 stage's own setup and hold repair times the same extraction.
+
+The output port registers stay ungated, because sign-off holds port
+registers within 0.5 ns of the clock mean, and a gate's delay took the
+``m_pix_tdata`` registers to +0.511 ns in the release 1.4 run.
 
 The skew goal of 0.30 ns at ss is not met with the gates: the tree builder
 reaches each gate through a leaf buffer as it reaches a flop, so the gate's
