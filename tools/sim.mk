@@ -82,7 +82,7 @@ GATED_SCAN_REPORT ?= $(FAST_DIR)/reports/scan_chains.rpt
 GATED_SCAN_DIR := build/gate-test
 gated_cases := tests/cases/scan_gated
 
-.PHONY: fast-scan-sim fast-scan-capture scan-gated-small fast-scan-sim-bad fast-scan-capture-bad
+.PHONY: fast-scan-sim fast-scan-capture fast-scan-final scan-gated-small fast-scan-sim-bad fast-scan-capture-bad
 
 # Refuse a gated netlist that is missing or older than its placed database
 define gated_netlist_check
@@ -102,6 +102,18 @@ fast-scan-capture:
 	$(call gated_netlist_check,fast-scan-capture)
 	$(scan_sim_run) --capture --netlist $(GATED_SCAN_NETLIST) --chain-report $(GATED_SCAN_REPORT) \
 	  --work $(GATED_SCAN_DIR)/capture
+
+# Shift and capture again on the grade's final netlist, with the gates' copies and the clock tree that the
+# layout added after placement
+GATED_FINAL_NETLIST ?= $(FAST_DIR)/final.v
+fast-scan-final:
+	@test -f $(GATED_FINAL_NETLIST) || { echo "fast-scan-final: FAIL, no netlist $(GATED_FINAL_NETLIST)"; exit 1; }
+	@test ! $(dir $(GATED_FINAL_NETLIST))final.odb -nt $(GATED_FINAL_NETLIST) || \
+	  { echo "fast-scan-final: FAIL, $(GATED_FINAL_NETLIST) is older than the final database"; exit 1; }
+	$(scan_sim_run) --hold-gates --netlist $(GATED_FINAL_NETLIST) --chain-report $(GATED_SCAN_REPORT) \
+	  --work $(GATED_SCAN_DIR)/final_flush
+	$(scan_sim_run) --capture --netlist $(GATED_FINAL_NETLIST) --chain-report $(GATED_SCAN_REPORT) \
+	  --work $(GATED_SCAN_DIR)/final_capture
 
 # Shift and capture the small gated case
 scan-gated-small:
