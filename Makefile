@@ -47,7 +47,7 @@ signoff: final
 	$(MAKE) eco eco-synth && signoff run signoff/fse_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco || status=1; \
 	$(MAKE) fast && signoff run signoff/fse_fast.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast || status=1; \
 	$(MAKE) -k model-check reset-x reset-x-synth reset-x-placed scan-sim check-floorplan check-flow equiv equiv-layout \
-	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-cells fast-clock-report fast-handoff \
+	  clock-report handoff eco-cells eco-clock-report eco-handoff fast-floorplan fast-utilization fast-cells fast-clock-report fast-clock-split fast-handoff \
 	  fast-equiv fast-equiv-layout fast-clock-gates fast-scan-sim fast-scan-capture fast-scan-final || status=1; \
 	FREEZE=1 $(MAKE) cells || status=1; \
 	exit $$status

@@ -43,6 +43,7 @@ step unit-rows-bad make unit-rows-bad
 step power-breakdown-bad make power-breakdown-bad
 step clock-report make clock-report
 step clock-report-bad make clock-report-bad
+step clock-split-bad make clock-split-bad
 step handoff make handoff
 step handoff-bad make handoff-bad
 step eco make eco

@@ -7,7 +7,7 @@ FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/slew_repa
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
-.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-handoff fast-utilization fast-cells utilization-bad signoff-fast
+.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-clock-split clock-split-bad fast-handoff fast-utilization fast-cells utilization-bad signoff-fast
 
 # Build the grade's layout from the ECO's reference netlist on the updated kit
 fast-place: $(eco_kit) $(FAST_NETLIST)
@@ -40,6 +40,28 @@ fast-clock-report: fast
 	  --listed fse_fast_sram_clock_offset slow \
 	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --max-pin-slew $(FAST_MAX_PIN_SLEW) --pin-slew-aim $(FAST_PIN_SLEW_AIM) \
 	  --out $(FAST_DIR)/clock_report
+
+# Split the clock report's register arrivals of clk at ss and tt by the clock gates on each register's path, so that
+# the tree's own spread can be told from the gates' delay (run after fast-clock-report, whose tables it reads)
+fast-clock-split:
+	@for corner in slow typical; do test -f $(FAST_DIR)/clock_report/$$corner.tsv || \
+	  { echo "fast-clock-split: FAIL, no $(FAST_DIR)/clock_report/$$corner.tsv; run make fast-clock-report"; exit 1; }; done
+	python3 scripts/clock_split.py --netlist $(FAST_DIR)/final.v --table $(FAST_DIR)/clock_report/slow.tsv
+	python3 scripts/clock_split.py --netlist $(FAST_DIR)/final.v --table $(FAST_DIR)/clock_report/typical.tsv
+
+# Show that the split reads a small tree right and fails on a cut line and on a register that the netlist lacks
+split_cases := tests/cases/clock_split_bad
+clock-split-bad:
+	@mkdir -p build
+	@python3 scripts/clock_split.py --netlist $(split_cases)/netlist.v --table $(split_cases)/good.tsv > build/clock_split_good.txt || \
+	  { cat build/clock_split_good.txt; echo "clock-split-bad: the good case failed"; exit 1; }
+	@grep -q '^behind an inferred gate, below a unit gate  *1  *+0.250 ' build/clock_split_good.txt && \
+	  grep -q '^no inferred gate, no unit gate  *1  *-0.250 ' build/clock_split_good.txt || \
+	  { cat build/clock_split_good.txt; echo "clock-split-bad: the good case was split wrongly"; exit 1; }
+	@for case in short_line unknown_register; do \
+	  python3 scripts/clock_split.py --netlist $(split_cases)/netlist.v --table $(split_cases)/$$case.tsv; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "clock-split-bad: $$case ended with $$status, not 2"; exit 1; fi; done
+	@echo "clock-split-bad: the split read the small tree right and failed on both bad tables as it must"
 
 # Write the grade's views for chip integration on the updated kit, and check them
 fast-handoff: fast
