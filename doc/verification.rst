@@ -171,6 +171,12 @@ grade scan flush         every chain of the gated layout shifted at its exact   
 grade capture            one capture edge with ``scan_en`` low and every        ``make fast-scan-capture``,
                          enable held low: every flop behind an inferred gate    ``fast-scan-capture-bad``
                          keeps its shifted bit, and free flops capture
+grade final scan         the flush and the capture again on the grade's final   ``make fast-scan-final``
+                         netlist, with the gates' copies and the clock tree     (the same bad cases)
+grade clock split        ``clk`` arrivals at ss and tt split by the gates on    ``make fast-clock-split``,
+                         each register's path (inferred gate, unit gate), so    ``clock-split-bad``
+                         that the tree's spread is told from the gates' delay;
+                         fails on an unread table line or an unknown register
 grade enable sets        the activity of every inferred gate on the workload    ``make fast-gating-sets``,
                          and each set's net saving, failing on an unread or     ``enable-sets-bad``
                          missing count
