@@ -859,9 +859,11 @@ The output port registers stay ungated, because sign-off holds port
 registers within 0.5 ns of the clock mean, and a gate's delay took the
 ``m_pix_tdata`` registers to +0.511 ns in the release 1.4 run.
 
-The skew goal of 0.30 ns at ss is not met with the gates: the tree builder
-reaches each gate through a leaf buffer as it reaches a flop, so the gate's
-delay comes on top, and the balance, held to the timing margins, narrows the
-spread little. The skew and the focus unit's SRAM clock pin offset at ss are
+The skew goal of 0.30 ns at ss is not met with the gates. Split by the gates
+on each register's path (``make fast-clock-split``), the flops behind inferred
+gates lie within 0.02 ns of the others on the mean, and each class alone
+spreads 0.51 to 0.67 ns at ss: the spread is the deep tree's own, and the
+balance, held to the timing margins, narrows it little
+(``runs/fast-gating.rst``, section "Where the skew comes from"). The skew and the focus unit's SRAM clock pin offset at ss are
 listed misses of the clock report (``signoff/pending``), and sign-off's setup
 and hold pass on the same extraction.

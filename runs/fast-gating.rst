@@ -177,7 +177,8 @@ tree builder reaches each gate through a leaf buffer as it reaches a flop, so
 the gate's own delay comes on top, and the builder does not see it behind a
 gate whose net is held. The balance can delay an early leaf, but a late gate
 already stands at the largest gate size, and the leaf buffer above it often
-also drives early pins.
+also drives early pins. In cg10 the gated flops' mean offset fell to within 0.02 ns of
+the free ones' (section "Where the skew comes from" below).
 
 Two routed steps were tried against that tail. Moving a late gate's clock
 input one level up the tree (cg7) moved its flops by 0.35 to 0.5 ns, from
@@ -243,6 +244,40 @@ synthesis made 314 gates for 2,901 bits, its worst port register stands at
 +0.261 ns, and its whole sign-off with the release bars passed
 (``runs/release-1.4.rst``). Its balance took its one pass back on hold, so
 its skew comes from the tree builder and the routed repair alone.
+
+Where the skew comes from
+-------------------------
+
+``make fast-clock-split`` (after ``make fast-clock-report``) puts each
+``clk`` register of the routed grade in a class by the gates on its clock
+path and gives each class's arrivals as offsets from the mean of all 12,385.
+On cg10's layout (the layout of 0784700), on OpenROAD's extraction:
+
+==========================================  =========  ===========  ============  ============
+class                                       registers  mean, ss/tt  earliest, ss  latest, ss
+==========================================  =========  ===========  ============  ============
+behind an inferred gate, below a unit gate      1,847  -0.009 /     -0.189        +0.478
+                                                       -0.031
+behind an inferred gate, no unit gate             728  -0.018 /     -0.212        +0.323
+                                                       -0.039
+no inferred gate, below a unit gate             9,306  +0.010 /     -0.185        +0.424
+                                                       +0.013
+no inferred gate, no unit gate                    504  -0.118 /     -0.249        +0.261
+                                                       -0.074
+==========================================  =========  ===========  ============  ============
+
+The flops behind inferred gates lie within 0.02 ns of the others on the mean,
+and each class alone spreads 0.51 to 0.67 ns at ss (0.32 to 0.38 ns at tt).
+The skew over the goal is therefore the spread of the tree itself, not the
+delay of the gates, which the tree builder allows for on the mean: its tree
+had 288 ps of skew before routing, against 184 ps in release 1.3's layout,
+at 5.5 to 5.8 ns of insertion delay at ss and 16 to 20 levels. The latest
+registers (``u_blend.u_aln_skid.spare_data``) sit behind an inferred gate
+below a unit gate's tree; the earliest (``u_ctrl.queue_set``) behind neither.
+Release 1.3 reached 0.290 ns only by three balance passes that took hold at
+ff to +0.036 ns; the grade's balance, held to the margins, keeps none. A
+shorter tree (fewer levels at the same period) and a balance that repairs
+hold within its pass were not tried.
 
 What was not run
 ----------------
