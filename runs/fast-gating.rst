@@ -275,9 +275,26 @@ at 5.5 to 5.8 ns of insertion delay at ss and 16 to 20 levels. The latest
 registers (``u_blend.u_aln_skid.spare_data``) sit behind an inferred gate
 below a unit gate's tree; the earliest (``u_ctrl.queue_set``) behind neither.
 Release 1.3 reached 0.290 ns only by three balance passes that took hold at
-ff to +0.036 ns; the grade's balance, held to the margins, keeps none. A
-shorter tree (fewer levels at the same period) and a balance that repairs
-hold within its pass were not tried.
+ff to +0.036 ns; the grade's balance, held to the margins, keeps none.
+
+The clock paths of the extremes, timed on OpenROAD's extraction at ss: every
+path runs the five trunk buffers (2.2 ns) to the core's middle; the earliest
+(``u_ctrl.queue_set``) then passes ten buffers of fan-out two that the tree
+builder stacked within 30 um of one another at the middle, as delay, and two
+leaf buffers; the latest (``u_blend.u_aln_skid.spare_data``) passes the blend
+unit's gate and its subtree, whose two levels run about 650 um north with
+hops of 0.58 and 0.66 ns, and then the inferred gate. Long hops of that kind
+are where the routed wires depart most from the tree builder's estimate
+(288 ps of skew at the tree stage, 654 ps on the tool's own routed timing).
+
+The layout tool's own routed tree repair was probed on cg10's final layout
+(``make fast-clock-probe``, ``flow/fast/clock_repair_probe.tcl``, aim
+0.28 ns, three rounds): judged by timing, its round on ``clk`` changed 622
+cells and left the skew at 656.0 ps against 653.6 ps, so it was undone;
+judged by skew alone, 686 cells gave 640.8 ps with hold at -5.2 ps, and it
+was undone too. Neither narrows the spread. A shorter tree, unit gates
+copied by region as the inferred ones are, and a balance that repairs hold
+within its pass were not tried.
 
 What was not run
 ----------------

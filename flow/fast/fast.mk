@@ -7,7 +7,7 @@ FAST_FILES := flow/fast/config.tcl flow/fast/clock_gates.tcl flow/fast/slew_repa
 fast_settings := LAYOUT_DIR=$(FAST_DIR) LAYOUT_NETLIST=$(FAST_NETLIST) LAYOUT_KIT_DIR=$(ECO_KIT_DIR) \
   LAYOUT_GRADE_CONFIG=flow/fast/config.tcl LAYOUT_GRADE_FILES='$(FAST_FILES)' FSE_CLK_PERIOD=$(FAST_PERIOD)
 
-.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-clock-split clock-split-bad fast-handoff fast-utilization fast-cells utilization-bad signoff-fast
+.PHONY: fast fast-place fast-cts fast-route fast-early fast-floorplan fast-clock-report fast-clock-split clock-split-bad fast-clock-probe fast-handoff fast-utilization fast-cells utilization-bad signoff-fast
 
 # Build the grade's layout from the ECO's reference netlist on the updated kit
 fast-place: $(eco_kit) $(FAST_NETLIST)
@@ -62,6 +62,20 @@ clock-split-bad:
 	  python3 scripts/clock_split.py --netlist $(split_cases)/netlist.v --table $(split_cases)/$$case.tsv; status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "clock-split-bad: $$case ended with $$status, not 2"; exit 1; fi; done
 	@echo "clock-split-bad: the split read the small tree right and failed on both bad tables as it must"
+
+# Probe the layout tool's own routed clock tree repair on the grade's final layout, judged by timing and by skew
+# alone, in a folder of its own; the grade keeps its layout
+PROBE_DIR := build/fast-clock-probe
+fast-clock-probe:
+	@test -f $(FAST_DIR)/final.odb || { echo "fast-clock-probe: FAIL, no $(FAST_DIR)/final.odb"; exit 1; }
+	mkdir -p $(PROBE_DIR)/reports
+	ln -sfn $(abspath $(FAST_DIR))/views $(PROBE_DIR)/views
+	ln -sfn $(abspath $(FAST_DIR))/final.odb $(PROBE_DIR)/final.odb
+	for timing in timing no_timing; do \
+	  $(fast_settings) LAYOUT_DIR=$(PROBE_DIR) PROBE_TIMING=$$timing \
+	    $(call layout_run,$(PROBE_DIR)/$$timing.log,flow/fast/clock_repair_probe.tcl) > /dev/null || exit 1; \
+	  grep '^clock repair probe:\|CTS-09' $(PROBE_DIR)/$$timing.log; \
+	done
 
 # Write the grade's views for chip integration on the updated kit, and check them
 fast-handoff: fast
