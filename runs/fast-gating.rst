@@ -278,12 +278,13 @@ Release 1.3 reached 0.290 ns only by three balance passes that took hold at
 ff to +0.036 ns; the grade's balance, held to the margins, keeps none.
 
 The clock paths of the extremes, timed on OpenROAD's extraction at ss: every
-path runs the five trunk buffers (2.2 ns) to the core's middle; the earliest
-(``u_ctrl.queue_set``) then passes ten buffers of fan-out two that the tree
-builder stacked within 30 um of one another at the middle, as delay, and two
-leaf buffers; the latest (``u_blend.u_aln_skid.spare_data``) passes the blend
-unit's gate and its subtree, whose two levels run about 650 um north with
-hops of 0.58 and 0.66 ns, and then the inferred gate. Long hops of that kind
+path runs the five trunk buffers (2.2 ns) to the core's middle and then a
+column of fan-out-two buffers that the tree builder stacked there within
+about 65 um of one another. The earliest (``u_ctrl.queue_set``, beside the
+middle) passes ten of them and three more buffers to its flops; the latest
+(``u_blend.u_aln_skid.spare_data``) passes seven, runs 700 um north to the
+blend unit's gate, whose subtree spans another 650 um with hops of 0.66 and
+0.58 ns, and ends behind an inferred gate. Long hops of that kind
 are where the routed wires depart most from the tree builder's estimate
 (288 ps of skew at the tree stage, 654 ps on the tool's own routed timing).
 
