@@ -277,16 +277,19 @@ below a unit gate's tree; the earliest (``u_ctrl.queue_set``) behind neither.
 Release 1.3 reached 0.290 ns only by three balance passes that took hold at
 ff to +0.036 ns; the grade's balance, held to the margins, keeps none.
 
-The clock paths of the extremes, timed on OpenROAD's extraction at ss: every
-path runs the five trunk buffers (2.2 ns) to the core's middle and then a
-column of fan-out-two buffers that the tree builder stacked there within
-about 65 um of one another. The earliest (``u_ctrl.queue_set``, beside the
-middle) passes ten of them and three more buffers to its flops; the latest
-(``u_blend.u_aln_skid.spare_data``) passes seven, runs 700 um north to the
-blend unit's gate, whose subtree spans another 650 um with hops of 0.66 and
-0.58 ns, and ends behind an inferred gate. Long hops of that kind
-are where the routed wires depart most from the tree builder's estimate
-(288 ps of skew at the tree stage, 654 ps on the tool's own routed timing).
+The clock paths of the extremes (``make fast-clock-probe`` on cg10's final
+layout, OpenROAD's extraction at ss with the flow's 5% derate): every path
+runs the five trunk buffers to the core's middle (2.02 ns at the root
+buffer's input) and then a column of fan-out-two buffers that the tree
+builder stacked there within about 70 um of one another. The earliest
+(``u_ctrl.queue_set[111]``, 6.002 ns, beside the middle) passes eleven of
+them and three more buffers to its flop; the latest
+(``u_blend.u_aln_skid.spare_data[31]``, 6.765 ns) passes seven, runs 700 um
+north to the blend unit's gate (4.404 ns at its clock input), whose subtree
+spans another 660 um with hops of 0.72 and 0.61 ns, and ends behind an
+inferred gate of 0.44 ns. Long hops of that kind are where the routed wires
+depart most from the tree builder's estimate (288 ps of skew at the tree
+stage, 654 ps on the tool's own routed timing).
 
 The layout tool's own routed tree repair was probed on cg10's final layout
 (``make fast-clock-probe``, ``flow/fast/clock_repair_probe.tcl``, aim

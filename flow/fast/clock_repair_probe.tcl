@@ -41,6 +41,53 @@ proc register_spread {} {
     [expr {$last - $first}]]
 }
 
+# Walk a register's clock path up to the port, printing each cell's place and the arrival at the pin that it drives
+proc clock_path {register_pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set iterm [$block findITerm [get_full_name $register_pin]]
+  puts "clock repair probe: clock path of [get_full_name $register_pin], from the register up"
+  while {$iterm ne "NULL" && $iterm ne ""} {
+    set driver ""
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $pin_name]] arrival_max_rise]
+    if {$driver eq ""} {
+      puts [format "  %.3f ns at %s, from the port" $arrival $pin_name]
+      return
+    }
+    set cell [$driver getInst]
+    lassign [$cell getLocation] x y
+    puts [format "  %.3f ns at %s, driven by %s (%s) at %.0f %.0f um" $arrival $pin_name [$cell getName] \
+      [[$cell getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set iterm ""
+    foreach pin [$cell getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+        set iterm $pin
+      }
+    }
+  }
+}
+proc extreme_pins {} {
+  set timed {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_sequential] || [string match *dlclkp* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
+      lappend timed [list $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+  set timed [lsort -real -index 1 $timed]
+  return [list [lindex $timed 0 0] [lindex $timed end 0]]
+}
+
 set timing [setting PROBE_TIMING timing]
 if {$timing ni {timing no_timing}} {
   error "clock repair probe: PROBE_TIMING must be timing or no_timing, not '$timing'"
@@ -48,6 +95,11 @@ if {$timing ni {timing no_timing}} {
 read_openrcx_spefs {slow fast}
 puts "clock repair probe: before, [checks_text [timing_checks]] on OpenROAD's extraction"
 puts "clock repair probe: before, [register_spread]"
+if {$timing eq "timing"} {
+  foreach pin [extreme_pins] {
+    clock_path $pin
+  }
+}
 set options [list -max_skew $clock_balance_aim -extract_args [list -ext_model_file $rc_rules(slow)] -rounds 3 -more_rounds]
 if {$timing eq "no_timing"} {
   lappend options -no_timing

@@ -74,7 +74,7 @@ fast-clock-probe:
 	for timing in timing no_timing; do \
 	  $(fast_settings) LAYOUT_DIR=$(PROBE_DIR) PROBE_TIMING=$$timing \
 	    $(call layout_run,$(PROBE_DIR)/$$timing.log,flow/fast/clock_repair_probe.tcl) > /dev/null || exit 1; \
-	  grep '^clock repair probe:\|CTS-09' $(PROBE_DIR)/$$timing.log; \
+	  grep '^clock repair probe:\|^  [0-9.]* ns at \|CTS-09' $(PROBE_DIR)/$$timing.log; \
 	done
 
 # Write the grade's views for chip integration on the updated kit, and check them
