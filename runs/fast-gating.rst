@@ -281,9 +281,9 @@ The clock paths of the extremes (``make fast-clock-probe`` on cg10's final
 layout, OpenROAD's extraction at ss with the flow's 5% derate): every path
 runs the five trunk buffers to the core's middle (2.02 ns at the root
 buffer's input) and then a column of fan-out-two buffers that the tree
-builder stacked there within about 70 um of one another. The earliest
-(``u_ctrl.queue_set[111]``, 6.002 ns, beside the middle) passes eleven of
-them and three more buffers to its flop; the latest
+builder stacked there within about 65 um of one another. The earliest
+(``u_ctrl.queue_set[111]``, 6.002 ns, beside the middle) passes ten of
+them and four more buffers to its flop; the latest
 (``u_blend.u_aln_skid.spare_data[31]``, 6.765 ns) passes seven, runs 700 um
 north to the blend unit's gate (4.404 ns at its clock input), whose subtree
 spans another 660 um with hops of 0.72 and 0.61 ns, and ends behind an
