@@ -286,7 +286,8 @@ a review of the grade's clock gating gave rows C1 to C5.
        A netlist check fails on a tied, open, inverted or other test input.
      - ``make fast-clock-gates`` and ``make clock-gates-bad``; the scan
        flush with every functional enable held low (``make fast-scan-sim``
-       and ``make fast-scan-sim-bad``)
+       and ``make fast-scan-sim-bad``), also on the final netlist with the
+       gates' copies (``make fast-scan-final``)
    * - C3
      - With the test input on ``scan_mode``, the layout proof (which holds
        only ``scan_en`` at 0) fails on the gated registers, and in capture
@@ -296,7 +297,8 @@ a review of the grade's clock gating gave rows C1 to C5.
      - The inferred gates' test input is ``scan_en``, the unit gates keep
        ``scan_mode``, and the specification's modes section says so.
      - ``make fast-equiv-layout``; the capture run with every enable low
-       (``make fast-scan-capture`` and ``make fast-scan-capture-bad``)
+       (``make fast-scan-capture`` and ``make fast-scan-capture-bad``, and
+       ``make fast-scan-final`` on the final netlist)
    * - C4
      - A gate cannot take a leaf buffer's place at the sizes planned:
        ``sdlclkp_4`` reaches the 150 ps slew at tt near 47 fF, gated leaves
@@ -311,7 +313,8 @@ a review of the grade's clock gating gave rows C1 to C5.
        net saving before routing is judged.
      - ``runs/fast-gating-sets.rst``; the trials and breakdowns with gates
        as their own part in ``runs/fast-gating.rst``; the grade's clock
-       report (slew at tt, skew at ss)
+       report (slew at tt, skew at ss) and its split by the gates on each
+       path (``make fast-clock-split``, ``clock-split-bad``)
    * - C5
      - The routed balance times neither hold nor the gating checks, and the
        route stage's repairs time the layout tool's extraction. Sizing a

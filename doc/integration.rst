@@ -108,8 +108,7 @@ allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
 The builds' power on the simulated workload at tt, from sign-off's power
-check on each build (the baseline and the ECO database in the release 1.4
-run, the grade at commit 0784700), is below. Each SRAM counts its
+check on each build in the release 1.4 run (commit 172e740), is below. Each SRAM counts its
 typical-only Liberty power and a fixed 5 mW, so every figure is an estimate.
 The grade runs the workload in 821,846 ns against 894,720 ns at 9.09 ns, so
 compare the builds by energy as well as by power. ``make power-breakdown``
@@ -181,7 +180,7 @@ arrivals, pass), within -0.095 to +0.410 ns in the ECO database, and within
 -0.078 to +0.163 ns in the grade. Those figures rest on the SRAM's
 typical-only view, so they are estimates.
 
-The grade in the table is the layout of commit 0784700 (``runs/release-1.4.rst``),
+The grade in the table is the layout of release 1.4 (``runs/release-1.4.rst``),
 on the updated kit, with its shared enables as clock gates; the baseline's and
 the ECO database's rows come from the release 1.3 run, whose layouts the
 release 1.4 run rebuilt byte for byte. The grade's mean ``clk`` arrival is
@@ -190,8 +189,8 @@ database's, and its mean ``ring_clk`` arrival 0.673, 0.353 and 0.215 ns
 later, so if you balanced your streams to the ECO database you must take up
 those differences when you swap in the grade. Its ``clk`` skew is 0.727 ns
 at ss, 0.401 ns at tt and 0.261 ns at ff, over the grade's 0.30 ns goal at ss
-and tt (a listed miss), because the flops behind its inferred clock gates
-arrive a gate's delay after the flops beside them; its port registers stay
+and tt (a listed miss), the spread of its deep tree, which the flops behind
+its inferred clock gates share with the others; its port registers stay
 within 0.261 ns of the mean at ss, inside sign-off's 0.5 ns bound, and its
 largest clock pin slew at tt is 132 ps. Time your hold paths into the block
 with the skew in mind.

@@ -857,7 +857,7 @@ stage's own setup and hold repair times the same extraction.
 
 The output port registers stay ungated, because sign-off holds port
 registers within 0.5 ns of the clock mean, and a gate's delay took the
-``m_pix_tdata`` registers to +0.511 ns in the release 1.4 run.
+``m_pix_tdata`` registers to +0.511 ns in the first release 1.4 run.
 
 The skew goal of 0.30 ns at ss is not met with the gates. Split by the gates
 on each register's path (``make fast-clock-split``), the flops behind inferred
