@@ -156,6 +156,8 @@ set trunk_spacing 450.0
 set trunk_lanes {-12.0 12.0}
 set cts_max_skew [setting LAYOUT_CTS_MAX_SKEW 0.25]
 set cts_cluster_size [setting LAYOUT_CTS_CLUSTER_SIZE 24]
+# Longest way between two cells of the tree in microns, where a trial gives one; unset, the tree builder picks it
+set cts_buffer_distance [setting LAYOUT_CTS_BUFFER_DISTANCE ""]
 set hold_margin 0.15
 set setup_margin 0.0
 

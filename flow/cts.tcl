@@ -65,8 +65,12 @@ estimate_parasitics -placement
 if {[info exists cts_gate_placement]} {
   source $cts_gate_placement
 }
+set cts_options {}
+if {$cts_buffer_distance ne ""} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size
+  -sink_clustering_size $cts_cluster_size {*}$cts_options
 
 # Read the constraints again so that the port budgets follow the tree
 set ::clock_tree_built 1

@@ -36,8 +36,8 @@ set routed_timing_repair $flow_dir/fast/routed_timing.tcl
 set routed_timing_rounds 3
 # Repair hold to 0.20 ns, 50 ps over the flow's hold margin that the balance keeps. At the margin itself the balance
 # refused 34 of 49 steps on hold at ff on the release 1.3 grade. In trial cg8 the repair ended at 0.197 ns in func,
-# but the balance still started at 0.146 ns over both modes.
-set routed_hold_aim 0.20
+# but the balance still started at 0.146 ns over both modes. A trial may give another aim (FAST_ROUTED_HOLD_AIM).
+set routed_hold_aim [setting FAST_ROUTED_HOLD_AIM 0.20]
 
 # Routed slew repair
 # Both modes hold scan_mode by case analysis, so the repairs see no slew on its net, and at 8.33 ns they rebuffered
