@@ -300,11 +300,82 @@ was undone too. Neither narrows the spread. A shorter tree, unit gates
 copied by region as the inferred ones are, and a balance that repairs hold
 within its pass were not tried.
 
+A bound on the tree's buffer distance (ct1 to ct3)
+--------------------------------------------------
+
+The extremes' clock paths point at the long hops of the tree: the latest
+register hangs 700 um and two 0.6 to 0.7 ns hops from the stacked buffers
+at the middle. The tree builder takes a bound on the way between two cells
+of the tree (``-distance_between_buffers``); the flow passes one when
+``LAYOUT_CTS_BUFFER_DISTANCE`` is given, and the route stage's hold aim is
+``FAST_ROUTED_HOLD_AIM`` (0.20 ns unless given). Neither is set in any
+build, so the baseline and the ECO database stay as released (a rebuild at
+9584af3 gave ``make release-defs`` OK for both). The trials ran after the
+release 1.4 run, each as ``make fast`` with the buffer distance in the
+environment, in a clone of 5ed5a83 with the distance setting's change (that
+of 9584af3) and an empty build folder, at 8 threads; ct3's hold aim of
+0.25 ns was written into the grade's settings file, as
+``FAST_ROUTED_HOLD_AIM=0.25`` now gives it. Their clock reports and
+splits are ``make fast-clock-report fast-clock-split``, their power ``make
+fast-power``; setup, the gating checks and hold are the balance's readings
+on OpenROAD's extraction (derated), since only ct2 had a sign-off run.
+
+===============================  ==============  ==============  ==============  ==============
+figure                           release 1.4     ct1             ct2             ct3
+                                 (cg10)
+===============================  ==============  ==============  ==============  ==============
+buffer distance, hold aim        --, 0.20 ns     200 um, 0.20    400 um, 0.20    400 um, 0.25
+tree stage: skew, latency at ss  288 ps,         271 ps,         205 ps,         as ct2
+                                 5.51-5.80 ns    7.81-8.08 ns    5.73-5.94 ns
+                                 depth 16-20     depth 26-28     depth 17-22
+routed spread before balance     0.763 ns        0.487 ns        0.541 ns        0.549 ns
+balance passes kept              0 of 1 (hold)   0 of 1          0 of 1 (hold    2 of 3 (third
+                                                 (gating setup,  at 0.144 ns)    on setup and
+                                                 hold)                           hold)
+setup at ss                      +0.210 ns       -0.506 ns       +0.232 ns       +0.074 ns
+gating setup at ss / hold at ff  +0.646 /        -0.434 /        +0.680 /        +0.517 /
+                                 +0.401 ns       +0.407 ns       +0.413 ns       +0.429 ns
+hold at ff                       +0.200 ns       +0.200 ns       +0.200 ns       +0.160 ns
+clk skew ss / tt / ff            0.727 / 0.401   0.411 / 0.183   0.516 / 0.309   0.377 / 0.245
+                                 / 0.261 ns      / 0.120 ns      / 0.197 ns      / 0.180 ns
+SRAM clock pins at ss            -0.097 to       -0.119 to       -0.131 to       -0.093 to
+                                 +0.381 ns       +0.327 ns       +0.174 ns       +0.110 ns
+clock pin slew at tt             132 ps          140 ps          132 ps          140 ps
+utilization at the end           61.6%           --              61.8%           64.5%
+power on the workload at tt      161.44 mW       --              161.90 mW       162.94 mW
+                                 (132,678 nJ)                    (133,055 nJ)    (133,911 nJ)
+clock tree buffers / hold        19.22 / 0.41    --              19.63 / 0.35    19.44 / 1.37
+buffers (mW)                                                     (3,366)         (9,574)
+===============================  ==============  ==============  ==============  ==============
+
+A bound of 200 um cut the routed spread by a third, but the tree grew to 26
+to 28 levels and 8 ns of insertion delay at ss, and setup fell to
+-0.506 ns at ss (``m_map_tready`` to ``u_stream_out.left[7]``), so ct1 was
+not taken further. At 400 um the tree builder's own skew fell from 288 to
+205 ps at about the same insertion delay, and the routed spread before the
+balance from 0.763 to 0.541 ns; the clock report read 0.516 ns at ss and
+0.309 ns at tt, every SRAM clock pin within +0.174 ns of the mean at ss,
+setup, the gating checks and hold as in release 1.4, and 0.46 mW more power
+(19.63 mW of clock tree buffers). Its balance pass was again taken back on
+hold (0.144 ns against 0.15). ct3 gave the balance 50 ps more hold: it kept
+two passes and reached 0.377 ns at ss and 0.245 ns at tt, but the route
+stage's hold repair to 0.25 ns took 9,574 hold buffers (1.37 mW), and the
+grade drew 162.94 mW, over the 162.9 mW goal, with setup down to +0.074 ns.
+
+ct2 meets the SRAM clock pin goal at every corner and narrows the skew at
+ss by 0.21 ns within the power goal, and ct2's layout was judged by a record
+run and a whole sign-off with the release bars of its own
+(``CT2_VERDICT``). It is not in release 1.4, whose grade stays cg10: taking
+it needs the grade's setting and a release run of all three builds. Neither
+trial meets the skew goal of 0.30 ns at ss.
+
 What was not run
 ----------------
 
-The scan flush and capture ran on the placed netlist of the first gated
-layout, with every set gated, not on the final layout. The capture run shows
+The scan flush and capture ran first on the placed netlist of the first
+gated layout, with every set gated; they now run on the grade's placed and
+final netlists (``make fast-scan-sim``, ``fast-scan-capture`` and
+``fast-scan-final``). The capture run shows
 an open gate only where its flops' data differ from what was shifted in, and
 with every inferred gate's test input moved to ``scan_mode`` it missed 32 of
 the 33 gates of ``u_ring`` and one of ``u_resample``. No trial tried the tree

@@ -135,6 +135,10 @@ built from worktrees of the commit named with the change that the record
 gives, at 8 threads; their skews are on OpenROAD's extraction and their
 slacks sign-off's. cg1 to cg4 were judged and stopped at the tree stage, and
 c1 is the routed steps of cg8 on release 1.3's netlist at 4 threads.
+pre1.4 is the first release 1.4 run, which failed the grade's port skew.
+ct1 to ct3 bound the tree's buffer distance after release 1.4
+(``runs/fast-gating.rst``); their slacks are the balance's on OpenROAD's
+extraction.
 
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 run     commit   reached  WNS (ns)  hold (ns)  change           skew      slew      power
@@ -200,10 +204,18 @@ cg9     58b58ff  final    --        --         cg8, gate taps   --        --    
 cg10    0784700  final    +0.230    +0.200     cg8, output      0.727     132       161.44
                                                data registers
                                                ungated
-rel1.4  2a1bb88  final    +0.124    +0.151     release 1.4      0.686     149       161.79
-                                               run (cg8)
+pre1.4  2a1bb88  final    +0.124    +0.151     first release    0.686     149       161.79
+                                               1.4 run (cg8)
+rel1.4  172e740  final    +0.230    +0.200     release 1.4      0.727     132       161.44
+                                               run (cg10)
 c1      9def88d  final    +0.150    +0.148     release 1.3      0.504     --        --
                                                netlist, routed
                                                steps of cg8
+ct1     5ed5a83  final    -0.506    +0.200     tree buffer      0.411     140       --
+                                               distance 200 um
+ct2     5ed5a83  final    +0.232    +0.200     tree buffer      0.516     132       161.90
+                                               distance 400 um
+ct3     5ed5a83  final    +0.074    +0.160     ct2, route       0.377     140       162.94
+                                               hold aim 0.25
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 
