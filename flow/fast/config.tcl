@@ -26,6 +26,13 @@ set cts_gate_placement $flow_dir/fast/clock_gates.tcl
 set clock_gate_span 143
 set clock_gate_flop_length 7.6
 
+# Clock tree
+# Bound the way between two cells of the tree. Unbounded, the latest registers of trial cg10 hung 700 um and two hops
+# of 0.6 to 0.7 ns from the middle, where the routed wires depart most from the tree builder's estimate, and the
+# routed skew at ss was 0.727 ns. At 400 um it was 0.516 ns at the same insertion delay, with every SRAM clock pin
+# within +0.174 ns of the mean (trial ct2); at 200 um the tree grew to 26 levels and 8 ns, and setup failed (ct1).
+set cts_buffer_distance [setting LAYOUT_CTS_BUFFER_DISTANCE 400]
+
 # Routed timing repair
 # Repair setup at ss and hold at ff after detailed routing on OpenROAD's extraction, which sign-off runs, in place of
 # the layout tool's rounds on its own extraction, which read long clock wires fast (clk skew 0.339 ns against

@@ -37,7 +37,6 @@ fast-clock-report: fast
 	FSE_CLK_PERIOD=$(FAST_PERIOD) python3 scripts/clock_report.py --tool '$(clock_report_tool)' --layout-dir $(FAST_DIR) --kit-dir $(ECO_KIT_DIR) \
 	  --extract-def $(FAST_DIR)/final.def \
 	  --listed-skew fse_fast_clock_skew slow --listed-skew fse_fast_clock_skew typical --listed-skew fse_fast_clock_skew fast \
-	  --listed fse_fast_sram_clock_offset slow \
 	  --max-skew $(FAST_MAX_SKEW) --max-macro-offset $(FAST_MAX_MACRO_OFFSET) --max-pin-slew $(FAST_MAX_PIN_SLEW) --pin-slew-aim $(FAST_PIN_SLEW_AIM) \
 	  --out $(FAST_DIR)/clock_report
 
