@@ -363,11 +363,15 @@ stage's hold repair to 0.25 ns took 9,574 hold buffers (1.37 mW), and the
 grade drew 162.94 mW, over the 162.9 mW goal, with setup down to +0.074 ns.
 
 ct2 meets the SRAM clock pin goal at every corner and narrows the skew at
-ss by 0.21 ns within the power goal, and ct2's layout was judged by a record
-run and a whole sign-off with the release bars of its own
-(``CT2_VERDICT``). It is not in release 1.4, whose grade stays cg10: taking
-it needs the grade's setting and a release run of all three builds. Neither
-trial meets the skew goal of 0.30 ns at ss.
+ss by 0.21 ns within the power goal. Its layout was judged by a record run
+and a whole sign-off with the release bars of its own, in its clone::
+
+    SIGNOFF PASS fse_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.219 ns at ss, hold +0.200 ns at ff and 161.90 mW. Commit
+8a11439 makes 400 um the grade's setting, and release 1.5 takes it
+(``runs/release-1.5.rst``); release 1.4's grade stays cg10. No trial meets
+the skew goal of 0.30 ns at ss.
 
 What was not run
 ----------------
