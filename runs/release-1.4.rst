@@ -197,10 +197,10 @@ skid buffers of ``u_stream_out`` and ``u_resample``, the smoothing lanes'
 taps and the focus queue), each one flop of 0.20 ns captured about 0.21 to
 0.23 ns after launch, where the routed repair aimed hold at 0.20 ns.
 
-Clock-gating checks at the gates' enables, from ``make fast-gating-checks``
-on the database and parasitics of the grade's own whole sign-off at 0784700,
-whose layout this run's equals byte for byte (the release run's sign-off
-kept no parasitics):
+Clock-gating checks at the gates' enables, from ``make fast-gating-checks
+GATING_SIGNOFF=build/signoff-runs/record-fast`` on the database and
+parasitics of the release run's record run of the grade (run after the
+release, with main at 5ed5a83; the release sign-off keeps no parasitics):
 
 =============  ======================================================  ==========
 check          enables                                                 slack (ns)
@@ -292,9 +292,8 @@ Not run, and open
   layout stays as released.
 - The capture run shows an open gate only where its flops' data differ from
   the bits shifted in (``doc/verification.rst``).
-- The gating checks' figures come from the grade's own sign-off at 0784700,
-  since the release run's sign-off kept no parasitics; the layouts are the
-  same.
+- The gating checks were read after the release run, from its record run's
+  database and parasitics.
 - Post-route downsizing with the held inputs freed (P4) and a
   workload-driven power test were not built.
 - As in release 1.3: the ``rtl`` check leaves some compare points to random
