@@ -286,7 +286,7 @@ Not run, and open
   narrow it, and gate hoisting and gate taps were not kept
   (``runs/fast-gating.rst``). Later trials with a bound on the tree's
   buffer distance are in ``runs/fast-gating.rst``; they are not in this
-  release.
+  release, and release 1.5 takes trial ct2's bound (``runs/release-1.5.rst``).
 - On sign-off's extraction the frozen baseline's smoothing-filter SRAM clock
   pins lie up to +0.586 ns from the flops' mean at ss (listed miss). The
   layout stays as released.

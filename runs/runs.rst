@@ -138,7 +138,8 @@ c1 is the routed steps of cg8 on release 1.3's netlist at 4 threads.
 pre1.4 is the first release 1.4 run, which failed the grade's port skew.
 ct1 to ct3 bound the tree's buffer distance after release 1.4
 (``runs/fast-gating.rst``); their slacks are the balance's on OpenROAD's
-extraction.
+extraction. rel1.5 is the release 1.5 run (``runs/release-1.5.rst``), with
+sign-off's slacks.
 
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 run     commit   reached  WNS (ns)  hold (ns)  change           skew      slew      power
@@ -217,5 +218,7 @@ ct2     5ed5a83  final    +0.232    +0.200     tree buffer      0.516     132   
                                                distance 400 um
 ct3     5ed5a83  final    +0.074    +0.160     ct2, route       0.377     140       162.94
                                                hold aim 0.25
+rel1.5  8a11439  final    +0.219    +0.200     release 1.5      0.516     132       161.90
+                                               run (ct2)
 ======  =======  =======  ========  =========  ===============  ========  ========  ==========
 

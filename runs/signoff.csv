@@ -35,16 +35,16 @@ fse_eco,wire_length_um,3.91087e+06
 fse_fast,bench_cycles,98428
 fse_fast,bench_frame_lead_rows,19
 fse_fast,bench_pixels_per_kcycle,2000
-fse_fast,cell_area_um2,790464
+fse_fast,cell_area_um2,793919
 fse_fast,core_area_um2,4.18219e+06
 fse_fast,die_area_um2,4.30398e+06
 fse_fast,excepted_endpoints,14139
 fse_fast,exceptions,13
-fse_fast,hold_slack_ns,0.20027
+fse_fast,hold_slack_ns,0.200235
 fse_fast,max_delays_ns,8.33
 fse_fast,period_ns,8.33
-fse_fast,power_mw,161.439
-fse_fast,setup_slack_ns,0.229943
+fse_fast,power_mw,161.898
+fse_fast,setup_slack_ns,0.218972
 fse_fast,synth_cells,58042
 fse_fast,timed_endpoints,69026
-fse_fast,wire_length_um,3.73953e+06
+fse_fast,wire_length_um,3.77051e+06
