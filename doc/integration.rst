@@ -108,7 +108,7 @@ allowance, so your grid's own drop at the straps' ends must be added to it
 when you share the limit out between the levels.
 
 The builds' power on the simulated workload at tt, from sign-off's power
-check on each build in the release 1.4 run (commit 172e740), is below. Each SRAM counts its
+check on each build in the release 1.5 run (commit 8a11439), is below. Each SRAM counts its
 typical-only Liberty power and a fixed 5 mW, so every figure is an estimate.
 The grade runs the workload in 821,846 ns against 894,720 ns at 9.09 ns, so
 compare the builds by energy as well as by power. ``make power-breakdown``
@@ -118,18 +118,18 @@ gives the full table.
 part, mW (nJ over the workload)   baseline       ECO database   120 MHz grade
 ================================  =============  =============  =============
 SRAMs, fixed allowance            70.00 (62630)  70.00 (62630)  70.00 (57529)
-SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23356)
-registers                         36.24 (32420)  36.35 (32520)  27.54 (22631)
-clock tree and gates              16.50 (14759)  16.96 (15178)  20.43 (16788)
-timing repair buffers             6.72 (6012)    7.14 (6391)    7.79 (6405)
-the units' logic                  4.61 (4127)    4.72 (4224)    5.53 (4546)
-slew and load repair buffers      0.80 (715)     0.85 (760)     1.08 (885)
-other cells                       0.69 (615)     0.73 (654)     0.65 (536)
-total                             161.66         162.87         161.44
-                                  (144638)       (145721)       (132678)
+SRAMs, Liberty power              26.11 (23361)  26.11 (23364)  28.42 (23355)
+registers                         36.24 (32420)  36.35 (32520)  27.53 (22623)
+clock tree and gates              16.50 (14759)  16.96 (15178)  20.84 (17126)
+timing repair buffers             6.72 (6012)    7.14 (6391)    7.82 (6430)
+the units' logic                  4.61 (4127)    4.72 (4224)    5.52 (4536)
+slew and load repair buffers      0.80 (715)     0.85 (760)     1.17 (960)
+other cells                       0.69 (615)     0.73 (654)     0.60 (494)
+total                             161.66         162.87         161.90
+                                  (144638)       (145721)       (133055)
 ================================  =============  =============  =============
 
-The grade draws 1.43 mW less than the ECO database, for which the top
+The grade draws 0.97 mW less than the ECO database, for which the top
 level's supply and power plan for this place was made, so the plan holds for
 either build. Of its clock tree and gates, the 564 clock gates draw 1.21 mW;
 the flops behind them draw only on the edges on which their gates open, so
@@ -157,17 +157,17 @@ baseline      ff      2.100 / 2.167 / 2.391      -0.063                       1.
 ECO database  ss      5.895 / 6.060 / 6.501      +0.211                       3.643 / 3.674 / 3.776
 ECO database  tt      3.256 / 3.375 / 3.634      +0.118                       2.054 / 2.070 / 2.124
 ECO database  ff      2.146 / 2.221 / 2.383      +0.076                       1.347 / 1.359 / 1.396
-120 MHz       ss      5.716 / 5.965 / 6.443      +0.261                       4.220 / 4.347 / 4.454
+120 MHz       ss      5.864 / 6.091 / 6.379      -0.181                       4.370 / 4.466 / 4.572
 grade
-120 MHz       tt      3.160 / 3.310 / 3.561      +0.168                       2.343 / 2.423 / 2.483
+120 MHz       tt      3.228 / 3.386 / 3.538      -0.112                       2.436 / 2.487 / 2.547
 grade
-120 MHz       ff      2.085 / 2.185 / 2.346      +0.106                       1.516 / 1.574 / 1.611
+120 MHz       ff      2.133 / 2.241 / 2.330      -0.067                       1.596 / 1.636 / 1.669
 grade
 ============  ======  =========================  ===========================  =========================
 
 The arrivals are without derates, from ``make clock-report``, ``make
-eco-clock-report`` and ``make fast-clock-report`` in the release 1.3 run
-(``runs/release-1.3.rst``), each build on its own kit, on OpenROAD's
+eco-clock-report`` and ``make fast-clock-report`` in the release 1.5 run
+(``runs/release-1.5.rst``), each build on its own kit, on OpenROAD's
 extraction of the final DEF, the extractor that sign-off runs. Earlier
 releases gave these figures on the layout tool's own extraction, which reads
 long clock wires faster: take these in their place. The baseline's and the
@@ -177,22 +177,22 @@ The SRAM clock pins lie within -0.101 to +0.586 ns of the flops' mean at ss
 in the baseline, over the 0.5 ns bound at the smoothing filter's three
 SRAMs (a listed miss; sign-off's setup and hold, which time the same
 arrivals, pass), within -0.095 to +0.410 ns in the ECO database, and within
--0.078 to +0.163 ns in the grade. Those figures rest on the SRAM's
+-0.131 to +0.174 ns in the grade. Those figures rest on the SRAM's
 typical-only view, so they are estimates.
 
-The grade in the table is the layout of release 1.4 (``runs/release-1.4.rst``),
-on the updated kit, with its shared enables as clock gates; the baseline's and
-the ECO database's rows come from the release 1.3 run, whose layouts the
-release 1.4 run rebuilt byte for byte. The grade's mean ``clk`` arrival is
-0.095 ns (ss), 0.065 ns (tt) and 0.036 ns (ff) earlier than the ECO
-database's, and its mean ``ring_clk`` arrival 0.673, 0.353 and 0.215 ns
-later, so if you balanced your streams to the ECO database you must take up
-those differences when you swap in the grade. Its ``clk`` skew is 0.727 ns
-at ss, 0.401 ns at tt and 0.261 ns at ff, over the grade's 0.30 ns goal at ss
-and tt (a listed miss), the spread of its deep tree, which the flops behind
-its inferred clock gates share with the others; its port registers stay
-within 0.261 ns of the mean at ss, inside sign-off's 0.5 ns bound, and its
-largest clock pin slew at tt is 132 ps. Time your hold paths into the block
+The grade in the table is the layout of release 1.5 (``runs/release-1.5.rst``),
+on the updated kit, with its shared enables as clock gates and its tree's
+buffer distance bound to 400 um; the baseline's and the ECO database's
+layouts are release 1.0's. The grade's mean ``clk`` arrival is 0.031 ns
+(ss), 0.011 ns (tt) and 0.020 ns (ff) later than the ECO database's, and its
+mean ``ring_clk`` arrival 0.792, 0.417 and 0.277 ns later, so if you
+balanced your streams to the ECO database you must take up those
+differences when you swap in the grade. Its ``clk`` skew is 0.516 ns at ss,
+0.309 ns at tt and 0.197 ns at ff, over the grade's 0.30 ns goal at ss and
+tt (a listed miss), the spread of its deep tree, which the flops behind its
+inferred clock gates share with the others; its port registers stay within
+0.181 ns of the mean at ss, inside sign-off's 0.5 ns bound, and its largest
+clock pin slew at tt is 132 ps. Time your hold paths into the block
 with the skew in mind.
 
 Resets and scan

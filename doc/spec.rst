@@ -864,6 +864,9 @@ on each register's path (``make fast-clock-split``), the flops behind inferred
 gates lie within 0.02 ns of the others on the mean, and each class alone
 spreads 0.51 to 0.67 ns at ss: the spread is the deep tree's own, and the
 balance, held to the timing margins, narrows it little
-(``runs/fast-gating.rst``, section "Where the skew comes from"). The skew and the focus unit's SRAM clock pin offset at ss are
-listed misses of the clock report (``signoff/pending``), and sign-off's setup
-and hold pass on the same extraction.
+(``runs/fast-gating.rst``, section "Where the skew comes from"). Since
+release 1.5 the tree builder keeps the way between two cells of the tree
+within 400 um, which took the skew at ss from 0.727 to 0.516 ns and every
+SRAM clock pin within 0.30 ns of the mean. The skew is a listed miss of the
+clock report (``signoff/pending``), and sign-off's setup and hold pass on
+the same extraction.

@@ -161,8 +161,8 @@ ECO clock report         the clock report's bounds on the ECO layout, with      
                          the updated kit's views and extraction rules
 grade clock report       ``clk`` skew at most 0.30 ns and SRAM clock pins       ``make fast-clock-report``
                          within 0.30 ns of the mean, on the updated kit; the    (``clock-report-bad``, also
-                         gated tree's skew at every corner and SRAM pins at     on a listed skew)
-                         ss shown as listed misses (``signoff/pending``)
+                         gated tree's skew at every corner shown as a listed    on a listed skew)
+                         miss (``signoff/pending``)
 grade clock gates        every inferred gate's test input traced through        ``make fast-clock-gates``,
                          buffers or inverter pairs to ``scan_en``, every unit   ``clock-gates-bad``
                          gate's to ``scan_mode``
