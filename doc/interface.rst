@@ -79,8 +79,9 @@ In an alignment pass with k above 0 and in a blending pass, the engine must be
 given the frame ahead of the map. For map row j the DMA must be able to send
 the first L(j) frame rows before it has sent all of map row j, with L(j) as the
 specification gives it (section Frame lead over the map). A DMA that holds the
-frame back further can deadlock the pass. The engine never needs a later
-frame row before map row j is complete.
+frame back further can deadlock the pass. Never hold the map back to wait for
+the frame: the engine can need map row j before it has taken L(j) - 1 frame
+rows. The engine never needs a later frame row before map row j is complete.
 
 Configuration ring
 ------------------
@@ -129,11 +130,13 @@ address    name          bits    meaning
 0x18-0x1F  RANGE         63:0    range table, entry e in bits 4e+3:4e
 0x20       COMMAND       1:0     write only: bit 0 starts a pass, bit 1 clears the
                                  sticky flags; reads 0x00
-0x21       STATUS        7:0     see below
-0x22       ERRORS        2:0     see below
-0x23       ACCEPTED      7:0     commands accepted since the core reset, modulo 256
-0x24       COMPLETED     7:0     passes completed since the core reset, modulo 256
-0x25       ID            7:0     0xF5
+0x21       STATUS        7:0     read only; a write is ignored; see below
+0x22       ERRORS        2:0     read only; a write is ignored; see below
+0x23       ACCEPTED      7:0     read only; a write is ignored; commands accepted
+                                 since the core reset, modulo 256
+0x24       COMPLETED     7:0     read only; a write is ignored; passes completed
+                                 since the core reset, modulo 256
+0x25       ID            7:0     read only; a write is ignored; 0xF5
 =========  ============  ======  ====================================================
 
 Bits of a field that the table does not list read 0 and ignore writes.
@@ -167,8 +170,10 @@ reset, which takes about six ring cycles, STATUS bits 0, 1, 5 and 6, ERRORS,
 ACCEPTED and COMPLETED are undefined. ``core_reset_seen`` is set by every core
 reset. ``ring_reset_seen`` is cleared by the core reset and set whenever the
 core, out of reset, sees the ring reset asserted, so after power-up it is set
-only if the ring reset ends after the core reset. You should clear both when
-you set the engine up.
+only if the ring domain leaves reset (the second ring_clk edge after
+``ring_rst_n`` rises) after the core domain does (the second clk edge after
+``rst_n`` rises); within about two clk cycles of each other either value can
+be read. You should clear both when you set the engine up.
 
 Commands
 --------
@@ -196,8 +201,9 @@ transfer.
 When a pass starts, its parameter set is checked. A pass kind of 3, a slice
 index k above N - 1, an S of 0, or, for alignment and blending passes, an S
 below py(R - 1) + 3, drops the pass: no stream moves, ``parameter`` is set,
-and the next queued command starts. A dropped pass does not count as
-completed.
+and the next queued command starts. A pass queued behind it takes the beats
+that the DMA offers for the dropped pass, so queue a command only behind one
+whose set passes this check. A dropped pass does not count as completed.
 
 Handshake
 ~~~~~~~~~
@@ -221,10 +227,12 @@ event               outcome
 core reset          the running pass ends at once, the queue empties, every clk flop
                     returns to its reset state, ``tready`` and ``tvalid`` of every
                     stream are low from the assertion until a new pass, ACCEPTED and
-                    COMPLETED return to 0, and ``core_reset_seen`` is set
-ring reset          the shadow registers clear, the ring outputs are low, a packet in
-                    flight is lost, ``ring_reset_seen`` is set in the core, and the
-                    running pass, the queue and accepted commands are untouched
+                    COMPLETED return to 0, ERRORS clears, and ``core_reset_seen`` is
+                    set
+ring reset          the shadow registers clear, ``overrun`` and ``bad_address``
+                    clear, the ring outputs are low, a packet in flight is lost,
+                    ``ring_reset_seen`` is set in the core, and the running pass, the
+                    queue and accepted commands are untouched
 ==================  ===============================================================
 
 Each reset must be asserted for at least 160 ns (four ring_clk periods). It
@@ -255,10 +263,11 @@ ring side has seen the acknowledge      accepted, it runs               lost wit
 ======================================  ==============================  ==============================
 
 With both resets together, every command not yet accepted is lost, the core
-loses its queue and pass, and both reset flags are set. In no case does a
-command run with a parameter set other than the one written with it, because
-neither payload register is ever reset. A ring reset clears the ring side's
-request at once, and the core sees it through its synchronizer. A core reset
+loses its queue and pass, ``core_reset_seen`` is set, and ``ring_reset_seen``
+if the ring reset ends after the core reset. In no case does a command run
+with a parameter set other than the one written with it, because neither
+payload register is ever reset. A ring reset clears the ring side's request
+at once, and the core sees it through its synchronizer. A core reset
 clears the acknowledge at once, and the ring side clears its request
 synchronously when it sees ``core_in_reset``, two ring cycles later. Because
 the reset lasts at least 160 ns, the core never sees a stale request once it
@@ -267,7 +276,7 @@ leaves reset.
 A command written while the ring side shows ``core_in_reset`` is refused with
 ``overrun``. A command written in the two ring cycles before the ring side
 sees the core reset is lost. Either way ``core_reset_seen`` tells you to
-restart the stripe from alignment pass 0.
+restart the stripe from alignment pass 0 with the whole shadow set rewritten.
 
 Scan
 ----

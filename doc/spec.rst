@@ -383,19 +383,19 @@ and in ``func`` they follow their enables, so that the enable logic stays
 under test. Eight scan chains run on ``clk`` and one on ``ring_clk``, each under
 2,000 flops, stitched by location after placement.
 
-The two clocks are asynchronous. Commands and status cross between them
-through request and acknowledge handshakes over ``fse_sync``, each crossing
-bounded by a 9.09 ns maximum delay. The payload registers of both handshakes
-have no reset, so a reset can never change a payload while the other domain
-samples it. The interface specification gives the protocol and the outcome of
+The two clocks are asynchronous. ``ring_clk`` can stop while passes run, and
+``clk`` while the core is idle; the handshakes wait until both run. Commands
+and status cross between them through request and acknowledge handshakes over
+``fse_sync``, each crossing bounded by a 9.09 ns maximum delay. The payload
+registers of both handshakes have no reset, so a reset can never change a
+payload while the other domain samples it. The interface specification gives the protocol and the outcome of
 each reset in each cycle of a transfer.
 
 Each reset is asserted asynchronously and released through ``fse_reset_sync``
 in its own domain. The other domain sees it only through a synchronizer, as a
 synchronous clear of its side of the handshakes. Each reset must be held for at
-least 160 ns (four ring_clk periods, or 18 clk periods), which covers the
-other domain's two-flop synchronizer, its handshake clear, and the own
-domain's two-flop release.
+least 160 ns (four ring_clk periods), which covers the other domain's two-flop
+synchronizer, its handshake clear, and the own domain's two-flop release.
 
 Floorplan
 ---------
