@@ -8,7 +8,7 @@ SYNTH_DONT_USE ?=
 EQCHECK_DIR := build/eqcheck
 CELLS_INPUT ?= $(SYNTH_NETLIST)
 
-.PHONY: synth equiv equiv-layout cells synth-settings eco-synth fast-synth fast-equiv fast-equiv-layout
+.PHONY: synth equiv equiv-layout eco-equiv-layout cells synth-settings eco-synth fast-synth fast-equiv fast-equiv-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -83,20 +83,31 @@ equiv: $(SYNTH_NETLIST)
 	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse.yaml
 	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/eqcheck.log
 
-# Prove a layout netlist with its scan chains against the RTL, in functional mode
-EQCHECK_NETLIST ?= build/layout/final.v
+# Prove a layout netlist with its scan chains against the RTL, in functional mode, in build/eqcheck/<folder>:
+# $(1) the netlist, $(2) the folder. scan_out comes off a copy of the netlist, because the RTL ties it low
+# and the chains end there.
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+define layout_proof
+	mkdir -p $(EQCHECK_DIR)/$(2)
+	rm -f $(EQCHECK_DIR)/$(2)/eqcheck.log
+	gatesyn ref --top fse_top --lib $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --remove-port scan_out -f $(SYNTH_LIST) -o $(EQCHECK_DIR)/$(2)/ref.v
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^\s*scan_out,\s*\n//m; s/\boutput\s*\[8:0\]\s*scan_out;/wire [8:0] scan_out;/' $(1) > $(EQCHECK_DIR)/$(2)/fse_top.v
+	! grep -q '^ *output .*scan_out;' $(EQCHECK_DIR)/$(2)/fse_top.v
+	sed -e 's#\$$PDK_ROOT#$(PDK_ROOT)#g' -e 's#eqcheck/layout/#eqcheck/$(2)/#g' tools/eqcheck/fse_layout.yaml > $(EQCHECK_DIR)/fse_$(2).yaml
+	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse_$(2).yaml
+	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/$(2)/eqcheck.log
+endef
+
+# The baseline's last netlist, written by the final stage from the routed layout with its antenna repairs
+EQCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+$(LAYOUT_DIR)/final.v: $(call stage_db,final) ;
 equiv-layout: $(EQCHECK_NETLIST)
-	mkdir -p $(EQCHECK_DIR)/layout
-	gatesyn ref --top fse_top --lib $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --remove-port scan_out -f $(SYNTH_LIST) -o $(EQCHECK_DIR)/layout/ref.v
+	$(call layout_proof,$(EQCHECK_NETLIST),layout)
 
-# Take scan_out off a copy of the netlist, because the RTL ties it low and the chains end there
-	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/^\s*scan_out,\s*\n//m; s/\boutput\s*\[8:0\]\s*scan_out;/wire [8:0] scan_out;/' $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/layout/fse_top.v
-	! grep -q '^ *output .*scan_out;' $(EQCHECK_DIR)/layout/fse_top.v
-
-	sed 's#\$$PDK_ROOT#$(PDK_ROOT)#g' tools/eqcheck/fse_layout.yaml > $(EQCHECK_DIR)/fse_layout.yaml
-	cd "$$(readlink -f build)" && eqcheck --config eqcheck/fse_layout.yaml
-	grep -q 'Verdict: EQUIVALENT' $(EQCHECK_DIR)/layout/eqcheck.log
+# The ECO's last netlist, proved in the same way
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+eco-equiv-layout: $(ECO_DIR)/final.v
+	$(call layout_proof,$(ECO_DIR)/final.v,eco-layout)
 
 cells: $(CELLS_INPUT)
 	python3 scripts/count_cells.py $(if $(FREEZE),--freeze) $(CELLS_INPUT)
