@@ -190,6 +190,12 @@ release 1.0 layouts      the rebuilt baseline's and ECO's final DEFs equal      
                          release 1.0's sums                                     ``release-defs-bad``
 =======================  =====================================================  ===========================
 
+The synthesized netlist is proved equal to the RTL (``make equiv``), and so
+are the final netlists of the layout and of the ECO, with their scan chains
+and ``scan_en`` held at 0 (``make equiv-layout``, ``make eco-equiv-layout``).
+A copy of the layout's final netlist with one flop's data pin moved to its
+neighbour's net failed the layout proof, which ended undecided after 867 s.
+
 The grade's gated netlist is proved equal to the RTL with the synthesis's
 hints and each clock gate compared as the enable of its flops
 (``make fast-equiv``), and so is its layout netlist with ``scan_en`` held at

@@ -32,6 +32,7 @@ step cells make cells
 step cells-bad bash -c '! python3 scripts/count_cells.py --freeze tests/cases/banned_cells.v'
 step equiv make equiv
 step route make route
+step equiv-layout make equiv-layout
 step flow-checks make check-flow
 step flow-checks-bad make check-flow-bad
 step floorplan make check-floorplan
@@ -47,6 +48,7 @@ step clock-split-bad make clock-split-bad
 step handoff make handoff
 step handoff-bad make handoff-bad
 step eco make eco
+step eco-equiv-layout make eco-equiv-layout
 step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
 step eco-handoff make eco-handoff
